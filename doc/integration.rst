@@ -1,0 +1,112 @@
+==================================
+Gimli-FXT integration notes
+==================================
+
+Gimli-FXT is delivered as one hard block, ``gimli_fxt``, with four placed
+copies of the hardened member partition ``fxt_member`` inside it. The block
+is 240 x 336 um in ASAP7 and uses routing layers M1 to M7. The member PHYs
+abut its west edge, the framer and the count word consumer sit to the east,
+and the control fabric reaches it on the north edge. Port formats, register
+map and reset behaviour are given in the Gimli-FXT interface specification.
+
+
+1  Clocks and resets
+====================
+
+The chip provides the clocks and resets in the next table.
+
+=================  ==============================  ==========================================
+Pin                Source                          Requirement
+=================  ==============================  ==========================================
+``core_clk``       Chip core clock, mid-east pin   1.0 GHz, 100 MHz in scan shift
+``rx_clk<k>``      Recovered clock of PHY k        781.25 MHz +/-100 ppm, on the west edge
+``core_rst_n``     Chip reset control              Asynchronous assertion, active low
+``rx_rst_n<k>``    PHY k reset control             Asynchronous assertion, active low
+=================  ==============================  ==========================================
+
+Each recovered clock is asynchronous to ``core_clk`` and to the other three.
+The block synchronizes each reset in every clock region itself, so the chip
+needs no synchronizer of its own. The minimum pulse width and the timing of
+each reset at the ports are given in the interface specification, section
+10. A member's reset can be asserted and released with its clock stopped, and
+it takes effect when the clock returns.
+
+
+2  Port timing budgets
+======================
+
+The budgets at the block pins are given in the next table. The external
+delay is the part of the period used outside the block, and the internal
+budget is what remains after the setup uncertainty. Port drivers are
+modelled as ``BUFx4_ASAP7_75t_R`` and output loads as 3 fF.
+
+==================================  ===========  ========  ===========  ===========
+Ports                               Clock        Period    External     Internal
+==================================  ===========  ========  ===========  ===========
+``rx_valid<k>``, ``rx_data<k>``     rx_clk<k>    1280 ps   500 ps in    740 ps
+``line_pull``                       core_clk     1000 ps   450 ps in    520 ps
+``line_*`` outputs                  core_clk     1000 ps   450 ps out   520 ps
+``cfg_in_*``, ``cfg_out_ready``     core_clk     1000 ps   500 ps in    470 ps
+``cfg_out_*``, ``cfg_in_ready``     core_clk     1000 ps   500 ps out   470 ps
+==================================  ===========  ========  ===========  ===========
+
+The minimum external delay is 0 on every input. No port reaches another
+port through logic inside the block. The registers of the east and north ports run on an early tap of the
+core clock tree, as stated in the Gimli-FXT specification, section 5.3.
+
+
+3  Power
+========
+
+The block's supply pins are its M7 straps. The chip feeds them where its M8
+straps, at a 20 um pitch, cross the block's M7 straps, so the block needs no
+M8 inside its outline. The static IR-drop share of the block is 3% per rail,
+of which the top takes 2% and each partition 1%. The macro powers used for
+the drop analysis are 1.2 mW for each of the 36 ``fakeregfile_64x64`` and
+0.8 mW for each of the two ``fakeram7_256x32``.
+
+
+4  Test
+=======
+
+The scan ports are given in the next table.
+
+==============  =====  ===  ========================================================
+Port            Width  Dir  Use
+==============  =====  ===  ========================================================
+``scan_en``     1      in   Shift enable, also the test enable of every clock gate
+``scan_in``     33     in   Chain inputs, [4:0] top, [7m+11:7m+5] partition m
+``scan_out``    33     out  Chain outputs, same order
+==============  =====  ===  ========================================================
+
+Each chain stays within one clock domain and holds at most 1,000 flops. In
+scan shift all clocks run at 100 MHz, ``scan_en`` is held at 1 and both resets
+are held inactive. In functional mode ``scan_en`` must be held at 0. The
+scan flops are SDFH cells with an inverting output, so a chain can deliver
+its data inverted, as the scan definition of the netlist states. The
+asynchronous-reset flops of the reset synchronizers are
+not scanned.
+
+
+5  Hand-off views
+=================
+
+The block is handed over as the views in the next table, all built by the
+repository's Makefile from the routed database.
+
+==============  ====================================================================
+View            Content
+==============  ====================================================================
+GDS             Layout of the block with both levels merged
+LEF             Abstract of the block, pins on the edges of section 2, obstructions
+                on M1 to M7
+Liberty         Timing views of the block at SS and FF
+Netlist         Verilog netlist with the partitions as modules
+SPEF            Parasitics of both levels
+SDC             Constraints of the functional and the scan shift mode
+==============  ====================================================================
+
+The partition abstract (LEF and Liberty of ``fxt_member``) is also delivered,
+because the top level is timed and routed against it. The partition's port
+budgets are derived from the top's budgets and the channel wiring. Timing
+figures that rest on the kit's typical-only SRAM views are estimates.

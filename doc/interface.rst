@@ -1,0 +1,877 @@
+=====================================
+Gimli-FXT interface specification
+=====================================
+
+Gimli-FXT receives four 400GBASE-R FlexE members, drops the blocks of the
+calendar slots provisioned as unavailable, and merges the surviving blocks of
+the four members onto one 16-block line word for each framer pull. The top
+level ``gimli_fxt`` runs on ``core_clk`` and holds four copies of the member
+partition ``fxt_member`` (instances ``u_member0`` to ``u_member3``). Each
+partition receives its member on that member's recovered clock and hands whole
+eight-block words to the top through an elastic buffer.
+
+This document gives what is seen at the ports and registers of both levels.
+Bit fields are written ``[msb:lsb]``, bit 0 is the least significant, and a
+multi-bit field of lane, block or instance ``j`` is the ``j``-th slice counted
+from bit 0. Core cycle ``n`` is the interval between rising edges ``n`` and
+``n + 1`` of ``core_clk``, so a signal high in cycle ``n`` is sampled at edge
+``n + 1``.
+
+
+1  Top-level ports
+==================
+
+The ports of ``gimli_fxt`` are listed in the next table. Index ``k`` runs from
+0 to 3 and names the member.
+
+=====================  ====  =====  ============  ==========================================
+Port                   Dir   Width  Clock         Function
+=====================  ====  =====  ============  ==========================================
+``core_clk``           in    1                    Core clock, 1.0 GHz
+``core_rst_n``         in    1      async         Core reset, active low
+``rx_clk<k>``          in    1                    Recovered clock of member k, 781.25 MHz
+``rx_rst_n<k>``        in    1      async         Reset of member k's receive side, active low
+``rx_valid<k>``        in    1      rx_clk<k>     The eight blocks on ``rx_data<k>`` are present
+``rx_data<k>``         in    528    rx_clk<k>     Eight 66b blocks (section 2.1)
+``line_pull``          in    1      core_clk      Framer pull, one line word each
+``line_valid``         out   1      core_clk      Line word present, 8 cycles after its pull
+``line_data``          out   1056   core_clk      Two member words (section 5.2)
+``line_tag``           out   86     core_clk      Tags of the two halves (section 5.2)
+``line_count_valid``   out   1      core_clk      Count word present
+``line_count_member``  out   2      core_clk      Member of the count word
+``line_count_good``    out   1      core_clk      Count word may be used (section 5.4)
+``line_count_data``    out   128    core_clk      Count word (section 5.3)
+``cfg_in_valid``       in    1      core_clk      Configuration word offered
+``cfg_in_ready``       out   1      core_clk      Configuration word accepted
+``cfg_in_data``        in    32     core_clk      Configuration word
+``cfg_in_last``        in    1      core_clk      Last word of a packet
+``cfg_out_valid``      out   1      core_clk      Response word offered
+``cfg_out_ready``      in    1      core_clk      Response word accepted
+``cfg_out_data``       out   32     core_clk      Response word
+``cfg_out_last``       out   1      core_clk      Last word of a response
+``scan_en``            in    1                    Scan shift enable
+``scan_in``            in    33                   Scan chain inputs
+``scan_out``           out   33                   Scan chain outputs
+=====================  ====  =====  ============  ==========================================
+
+The member inputs have no back-pressure. A word on the configuration streams
+moves in each cycle in which its valid and ready are both high. Scan bits
+[4:0] are the chains of the top level and bits [7m+11:7m+5] are the seven
+chains of partition ``m``. The chains are stitched by the flow, and in
+functional mode ``scan_en`` must be held low.
+
+
+2  Member input
+===============
+
+2.1  Blocks and lanes
+---------------------
+
+Each cycle of ``rx_clk<k>`` with ``rx_valid<k>`` high carries eight 66b
+blocks in stream order. The fields of block ``j`` (0 to 7) are given in the
+next table.
+
+====================  =====================================================
+Bits of ``rx_data``   Content
+====================  =====================================================
+[66j+65:66j+64]       Sync header (2'b01 data, 2'b10 control)
+[66j+63:66j]          64-bit payload, byte n at [66j+8n+7:66j+8n]
+====================  =====================================================
+
+Block 0 is the first in the stream. A member carries four 100G FlexE
+instances interleaved block by block, so lanes ``p`` and ``p + 4`` (lane pair
+``p``, p = 0 to 3) always carry the same instance and lane ``p`` is the
+earlier of the two. Which instance a lane pair carries is learned from the
+instance number in its overhead. Two lane pairs that carry the same instance
+number are a source error, and the resulting status is not specified.
+
+2.2  Frame structure
+--------------------
+
+A FlexE frame is one overhead block followed by ``20 * R`` calendar blocks,
+where R is the repetition count of member register +0x02 (section 8.2). R is
+1023 for the standard frame, and smaller values (1 to 1022) shorten the frame
+for simulation and lab loopback. The frame length is ``L = 20 * R + 1``
+blocks. Calendar block ``n`` of a frame (n = 0 to 20R - 1, counted after the
+overhead block) belongs to slot ``n mod 20`` and repetition ``n div 20``.
+Eight FlexE frames form an overhead frame, whose overhead blocks have index 0
+to 7, and 32 overhead frames form an overhead multiframe.
+
+2.3  Overhead fields used
+-------------------------
+
+Overhead block 0 (the marker) is recognised when its sync header is 2'b10,
+payload [7:0] is 0x4B and payload [35:32] is 0x5. The payload fields that the
+block reads are listed in the next table. All other bits of the marker and
+all bits of overhead blocks 1 to 7 are forwarded without being interpreted.
+
+==================  ===========================================================
+Marker payload      Use
+==================  ===========================================================
+[7:0]               Block type, 0x4B
+[8], [11], [12]     Three copies of the calendar in use C (0 = A, 1 = B)
+[9]                 OMF, overhead multiframe bit
+[17:16]             Instance number (bits [23:18] are not used)
+[35:32]             O code, 0x5
+==================  ===========================================================
+
+The calendar in use is the majority of the three copies of C. It applies to
+the marker and to each block of the overhead frame that the marker starts,
+up to the next marker.
+
+Payload bits [63:48] of overhead block 2 carry a CRC-16 over the payloads of
+overhead blocks 0, 1 and 2, with the CRC field taken as zeros. The polynomial
+is x^16 + x^12 + x^5 + 1 with an initial value of 0xFFFF, and the bits are
+fed in the order block 0 bit 0, block 0 bit 1, up to block 2 bit 63, with no
+reflection and no final inversion. A mismatch adds one to the instance's
+8-bit CRC error count, which wraps. The CRC has no effect on forwarding.
+
+2.4  Overhead and multiframe lock
+---------------------------------
+
+Each lane pair searches for the marker on its own. A marker seen while
+searching sets the calendar position (overhead index 0), and a second marker
+exactly ``8 * L`` blocks later gives overhead lock. In lock, each marker at
+its expected position refreshes the instance number and C. A missing marker
+counts one miss, and three consecutive misses return the pair to searching.
+Blocks of the pair are kept from the marker that completes lock, which is
+included. Blocks are dropped from the block at which the third miss is
+counted.
+
+Multiframe lock is status only. In overhead lock it is gained when OMF
+changes value and changes again exactly 16 overhead frames later. It is lost
+when OMF differs from its expected value in two consecutive overhead frames,
+or with overhead lock.
+
+A commit that changes R (section 8.4) returns all four lane pairs of the
+member to searching. A commit that changes only slot maps leaves lock alone.
+
+
+3  Slot filter and member words
+===============================
+
+3.1  Keep rule
+--------------
+
+A block is kept when its lane pair is in overhead lock and it is either an
+overhead block or a calendar block whose slot is available. Slot ``s`` is
+available when bit ``s`` of the slot map of the block's instance and of the
+calendar in use C of its overhead frame is 1 (section 8.3). Kept blocks leave
+bit for bit as they arrived, and all other blocks are dropped.
+
+3.2  Block tag and position
+---------------------------
+
+Each kept block carries a 4-bit tag, whose fields are given in the next table.
+
+=======  ===============================================
+Tag bit  Meaning
+=======  ===============================================
+[1:0]    Instance number
+[2]      Overhead block
+[3]      Calendar in use C of the block's overhead frame
+=======  ===============================================
+
+Each kept block also carries a 16-bit calendar position through the packer.
+Its fields are given in the next table.
+
+=======  ==========================================================
+Bits     Meaning
+=======  ==========================================================
+[4:0]    Slot 0 to 19, or 31 for an overhead block
+[14:5]   Repetition 0 to 1022, or the overhead index 0 to 7
+[15]     Calendar in use C
+=======  ==========================================================
+
+3.3  Words
+----------
+
+The kept blocks of each rx cycle are appended, in lane order, to an
+accumulator of up to 15 blocks. When the accumulator holds eight or more
+blocks, its oldest eight leave as one word, and at most one word leaves per
+cycle. A word leaves only when it is full, so kept blocks can wait in the
+accumulator for any length of time. A member word consists of the eight
+blocks (528 bits, block 0 the oldest, in the layout of ``rx_data``), their
+eight tags (block b at [4b+3:4b]) and the position of block 0.
+
+The elastic buffer numbers the words it writes. The first word written after
+the write side's reset has word number 0, and each later word is one higher,
+so a 16-bit count N of words written is also the number of the next word.
+Words are stored with the low eight bits of their number. A word that arrives
+while the buffer is full is not written, gets no number and adds one to the
+member's 8-bit overflow count, which wraps.
+
+
+4  Elastic buffer
+=================
+
+4.1  Write side
+---------------
+
+The buffer holds 64 words. The write side reports the buffer full when it
+holds 64 words according to the read pointer as synchronized into
+``rx_clk``, so words already read can still count as held for a few cycles.
+For each instance ``i`` the write side keeps a position record, loaded with
+the word number and the block 0 position of each word written whose block 0
+has instance ``i``. A record is zero after the write side's reset until such a
+word is written. The write side raises its ready level one cycle after it
+leaves reset.
+
+4.2  Read side
+--------------
+
+The read side runs on the member's regional core clock and has two states,
+FLUSH and RUN. In FLUSH each request gets an empty word. While ``rd_run``
+(section 6.2) or the synchronized ready level is low, the read pointer follows
+the synchronized write pointer, so the buffer is discarded. When both are
+high the pointer stops, and the read side enters RUN once the fill reaches
+the start level. In RUN each request reads one word when the fill is at least
+one word, and otherwise it returns an empty word and adds one to the
+empty-read count. The read side returns to FLUSH when ``rd_run`` falls and
+when it is reset. Requests answered in FLUSH are not counted as empty reads.
+
+The fill is the synchronized write pointer minus the read pointer, in words
+(0 to 64). The high-level alarm is raised while the read side is in RUN and
+the fill is at or above the alarm level. Empty reads are normal, because the
+schedule reads each member slightly faster than it writes, and they raise no
+alarm. The overflow count and the alarm are the error indications.
+
+
+5  Line output
+==============
+
+5.1  Pulls and line frames
+--------------------------
+
+A pull is ``line_pull`` high for one cycle, and it can be repeated in every
+cycle. The pull in cycle 0 gets its line word with ``line_valid`` high in
+cycle 8. The latency does not depend on traffic, tables or members.
+
+An entry pointer advances by one for each pull and steps through entries 0
+to 255 of the active schedule table. One pass of the table is a line frame,
+and 32 line frames form a line multiframe. The first pull after a core reset
+reads entry 0 of line frame 0. The pull that reads entry 0 is the frame
+boundary pull, and the one that reads entry 0 of frame 0 is the multiframe
+boundary pull.
+
+The stages of the pull-to-data pipeline are given in the next table, as the
+``core_clk`` edge that loads each stage when ``line_pull`` is high in cycle 0.
+
+====  =====================================================  ==========
+Edge  Stage                                                  Level
+====  =====================================================  ==========
+1     Pull register                                          top
+2     Active table read at the entry pointer                 top
+3     Entry registered, requests ``rd_req`` launched         top
+4     Request captured in the partition's input register     partition
+5     Buffer macro read                                      partition
+6     Word registered, ``rd_present`` and word driven        partition
+7     Merge select register                                  top
+8     Line output register, ``line_valid`` high in cycle 8   top
+====  =====================================================  ==========
+
+5.2  Line word
+--------------
+
+The line word has two halves. Half ``h`` (0 or 1) is taken from the member
+that the entry names for that half. Its fields are given in the next table.
+
+==========================  ================================================
+Field of half h             Content
+==========================  ================================================
+line_data[528h+527:528h]    The member word's eight blocks, block 0 lowest
+line_tag[43h+31:43h]        Block tags, block b at [4b+3:4b]
+line_tag[43h+39:43h+32]     Word number [7:0]
+line_tag[43h+41:43h+40]     Member
+line_tag[43h+42]            Present
+==========================  ================================================
+
+A half is present when its entry marks it used, the active table is valid and
+the named member returned a word. A half that is not present is all zeros in
+``line_data`` and ``line_tag``. While ``line_valid`` is low, ``line_data`` and
+``line_tag`` carry no meaning. An entry that names one member for both halves
+is read as if its half 1 were unused.
+
+5.3  Count words
+----------------
+
+At each frame boundary pull the top asks each member's write side for a
+snapshot of its count N and its four position records, which the partition
+takes in ``rx_clk`` as one value. Snapshot ``k`` is the one requested at the
+boundary of frame ``k``. At the boundary of frame ``k + 1`` the top emits one
+count word per member for frame ``k - 1``, built from snapshots ``k - 1`` and
+``k``. The four count words are emitted on four consecutive cycles with
+``line_count_valid`` high, member 0 first, starting between 2 and 16 cycles
+after the cycle in which the boundary pull is high. Their fields are given in
+the next table.
+
+==========================  ======================================================
+Field                       Content
+==========================  ======================================================
+line_count_data[15:0]       Blocks written in the frame, 8 * (N_k - N_(k-1)) mod 2^16
+line_count_data[31:16]      N_k, words written by snapshot k
+line_count_data[47:32]      Instance 0 position record, block 0 position
+line_count_data[55:48]      Instance 0 position record, word number [7:0]
+line_count_data[79:56]      Instance 1 position record, same layout
+line_count_data[103:80]     Instance 2 position record, same layout
+line_count_data[127:104]    Instance 3 position record, same layout
+==========================  ======================================================
+
+A position record ties an instance's calendar position to a word number,
+and the same word number appears in ``line_tag`` when that word is carried.
+The snapshot is taken when the request reaches the write side, a few cycles
+after the boundary, so the count of one frame can differ from the words read
+in that frame by a few words. The sum over consecutive good frames is exact.
+
+5.4  Good count words
+---------------------
+
+A count word has ``line_count_good`` high only when all of the following
+hold, and otherwise its data fields have no meaning:
+
+- snapshots ``k - 1`` and ``k`` were both requested at their frame boundary
+  and captured before the next one,
+- the member's write side was ready, as seen by the top, throughout the time
+  from the request of snapshot ``k - 1`` to the capture of snapshot ``k``,
+- no core reset fell into that time,
+- the member was enabled throughout that time.
+
+A new snapshot request is sent to a member only when its previous request has
+been acknowledged. At a boundary where the previous request is still
+outstanding no request is sent, and the count words that would use the
+missing snapshot are not good. After a core reset the first count words
+appear at the boundary of frame 1 and are not good, because snapshot
+``k - 1`` does not exist for them.
+
+
+6  Schedule tables and regional gates
+=====================================
+
+6.1  Schedule entries
+---------------------
+
+The top holds two schedule tables of 256 entries. The active table is read
+by the pulls and the standby table is written and read by configuration
+(addresses 0x1000 to 0x10FF, section 8.2). The fields of an entry are given in
+the next table.
+
+=====  =======================
+Bits   Meaning
+=====  =======================
+[0]    Half 0 used
+[2:1]  Half 0 member
+[4]    Half 1 used
+[6:5]  Half 1 member
+=====  =======================
+
+Other bits are stored, read back and ignored. An entry may name one member
+for both halves. It is stored as written and its half 1 is treated as unused.
+
+Software must write tables that meet two rules, which the hardware does not
+check. A member with a share of S entries per frame is read at S/256 words per
+pull, and S must cover the member's written rate at +100 ppm with pulls in
+every cycle. The entries of each member must also be spread evenly, so that
+any 32 consecutive entries, counted cyclically across the frame boundary,
+hold ``floor(32 * S / 256)`` or ``ceil(32 * S / 256)`` of them. The
+Gimli-FXT specification, section 4, derives the buffer fill from these
+rules.
+
+6.2  Table load and swap
+------------------------
+
+A write packet that starts at 0x1000 and carries exactly 256 data words makes
+the standby table complete and records its member mask, which is the set of
+members named by a used half. Any other write to a standby entry clears
+complete. Writing 1 to bit 0 of the control register (0x0001) requests a
+swap. A request is ignored while the standby table is not complete, and the
+bit then reads back 0. Otherwise the swap is pending until the multiframe
+boundary pull, which is the first pull that reads the new active table.
+
+At the swap the two tables change roles, together with their masks and flags.
+The new active table becomes valid. The new standby table keeps the complete
+flag it had, so a table that was loaded and made active once can be swapped
+back in without a reload. A core reset clears the valid and complete flags of
+both tables and makes table 0 active. While the active table is not valid,
+each pull gets a line word with both halves empty, and no member is read.
+
+A member is read only while the line may use it:
+
+``rd_run[m] = enabled[m] and active table valid and active mask names m and not lost[m]``
+
+6.3  Regional gates
+-------------------
+
+The top gates ``core_clk`` for each partition. Gate ``m`` is open while
+member ``m`` is enabled, while the active table is valid and names ``m``, and
+for 16 cycles after the last request to ``m``. Status register 0x0002 shows
+the gate state. While a gate is closed the partition's core side is stopped,
+and its fill level and empty-read count hold their last values. The gates
+follow ``scan_en`` in scan shift.
+
+To add member ``m`` without a hit on the others, software enables ``m``
+first, so that its gate opens and its read side discards, then loads a table
+that names ``m`` and requests the swap. At the swap ``rd_run[m]`` rises and
+the read side waits for the start level before it serves words. To remove a
+member, the swap to a table without it comes first and the member is
+disabled afterwards. An enabled member that the active table does not name
+discards continuously, so it never overflows or raises the alarm. A disabled
+member whose recovered clock runs is not read, so its buffer stays full and
+its overflow count advances. That count carries no meaning until the member
+is enabled.
+
+6.4  Clock monitor
+------------------
+
+The top watches each recovered clock through ``sts_clk_toggle``, which
+changes every four ``rx_clk`` cycles. Member ``m`` is marked lost when the
+synchronized toggle has not changed for 32 core cycles, and it is no longer
+lost after the toggle has changed 16 times with no gap over 32 core cycles.
+A core reset clears the lost marks, and a member whose clock is stopped is
+marked lost again 32 core cycles later. While
+a member is lost ``rd_run[m]`` is low, so its read side discards, its halves
+are empty, and its overhead and multiframe lock bits read 0. The toggle stops
+during a member's own rx reset, so an rx reset that lasts more than about
+32 core cycles also marks the member lost.
+
+
+7  Configuration packets
+========================
+
+7.1  Packets
+------------
+
+Configuration arrives as packets on the ``cfg_in`` stream and each packet gets
+one response on the ``cfg_out`` stream. A packet starts with a header word and
+ends with the word that has ``cfg_in_last`` high. The header fields are given
+in the next table.
+
+=======  ==============================================
+Bits     Header field
+=======  ==============================================
+[31:30]  Opcode, 2'b01 write, 2'b10 read
+[29:28]  Reserved, ignored
+[27:20]  Sequence tag, echoed in the response
+[19:16]  Reserved, ignored
+[15:0]   Start word address
+=======  ==============================================
+
+A write packet is the header and one or more data words. Data word ``n``
+(from 0) is written to address ``start + n``, and addresses wrap from 0xFFFF
+to 0x0000. Each word is checked as it arrives. A word to an unmapped address
+is dropped and sets the packet's error flag, a word to a read-only register
+is dropped without error, and the other words are written. A read packet is
+exactly two words, the header and a count word whose bits [8:0] give the
+number of registers to read (1 to 256). Bits [31:9] of the count word are
+ignored.
+
+Any other packet is refused and nothing of it is written. This covers the
+opcodes 2'b00 and 2'b11, a write packet of the header alone, a read packet of
+one word or of more than two words, and a read count of 0 or above 256.
+
+7.2  Responses
+--------------
+
+The response words are given in the next table. A read response is a
+header followed by one data word per register, in address order, and an
+unmapped address reads 0 and sets the error flag. Bits that a table does not
+name are 0.
+
+==============  ==========  ======  ========  =============================  ========
+Response        [31:30]     [29]    [27:20]   [15:0]                         Words
+==============  ==========  ======  ========  =============================  ========
+Write           2'b01       error   tag       Data words received mod 2^16   1
+Read            2'b10       error   tag       Count                          1 + count
+Refused         2'b11       1       tag       0                              1
+==============  ==========  ======  ========  =============================  ========
+
+``cfg_out_last`` is high on the final word of each response. The response is
+sent after the last word of its packet is accepted and waits on
+``cfg_out_ready`` for as long as needed. The engine accepts no word of the
+next packet before the cycle after the last word of the response is
+accepted, so packets are handled one at a time and in order. A value written
+by a packet is in effect, and reads back, by the time its response is
+offered. Nothing the engine waits on depends on a recovered clock or on a
+gated region.
+
+
+8  Register map
+===============
+
+8.1  Global registers
+---------------------
+
+The global registers are given in the next table. RO marks a read-only
+register.
+
+=======  =======  ====  ===============================================  ==========
+Address  Bits     Type  Field                                            Reset
+=======  =======  ====  ===============================================  ==========
+0x0000   [31:0]   RO    Identifier                                       0x46585401
+0x0001   [0]      RW    Swap request, reads 1 while the swap is pending  0
+0x0002   [0]      RO    Active table (0 or 1)                            0
+0x0002   [1]      RO    Swap pending                                     0
+0x0002   [2]      RO    Active table valid                               0
+0x0002   [3]      RO    Standby table complete                           0
+0x0002   [7:4]    RO    Clock lost, bit 4 + m for member m               0
+0x0002   [11:8]   RO    Commit pending, bit 8 + m for member m           0xF
+0x0002   [15:12]  RO    Regional gate open, bit 12 + m for member m      0
+0x0003   [15:0]   RO    Line frames begun since core reset, wraps        0
+=======  =======  ====  ===============================================  ==========
+
+Writing 0 to the swap request has no effect, and a pending swap can be
+cleared only by a core reset. The line frame count advances at each frame
+boundary pull, so it reads 1 after the first pull.
+
+8.2  Member registers
+---------------------
+
+The registers of member ``m`` (0 to 3) lie at ``0x0100 + 0x20 * m`` plus the
+offset in the next table. Registers marked S are shadow registers
+(section 8.4). The standby schedule table occupies 0x1000 to 0x10FF, with
+entry ``e`` at ``0x1000 + e``, read and write, 32 bits (section 6.1). All
+other addresses are unmapped.
+
+======  =======  ====  ================================================  =====
+Offset  Bits     Type  Field                                             Reset
+======  =======  ====  ================================================  =====
++0x00   [0]      RW    Member enabled                                    0
++0x01   [5:0]    RW    Start level, words                                8
++0x01   [13:8]   RW    Alarm level, words                                56
++0x02   [9:0]    S     Repetitions R (1 to 1023)                         1023
++0x08   [19:0]   S     Slot map, instance 0, calendar A                  0
++0x09   [19:0]   S     Slot map, instance 0, calendar B                  0
++0x0A   [19:0]   S     Slot map, instance 1, calendar A                  0
++0x0B   [19:0]   S     Slot map, instance 1, calendar B                  0
++0x0C   [19:0]   S     Slot map, instance 2, calendar A                  0
++0x0D   [19:0]   S     Slot map, instance 2, calendar B                  0
++0x0E   [19:0]   S     Slot map, instance 3, calendar A                  0
++0x0F   [19:0]   S     Slot map, instance 3, calendar B                  0
++0x10   [3:0]    RO    Overhead lock, bit i for instance i               rx
++0x10   [7:4]    RO    Multiframe lock, bit 4 + i for instance i         rx
++0x10   [11:8]   RO    Calendar in use, bit 8 + i for instance i         rx
++0x10   [12]     RO    High-level alarm                                  \-
++0x10   [13]     RO    Clock lost                                        0
++0x10   [14]     RO    Commit pending                                    1
++0x10   [15]     RO    Write side ready                                  rx
++0x11   [6:0]    RO    Fill level, words                                 \-
++0x12   [7:0]    RO    Overflow count                                    rx
++0x13   [31:0]   RO    CRC error count of instance i at [8i+7:8i]        rx
++0x14   [15:0]   RO    Empty reads in the last complete line frame       0
+======  =======  ====  ================================================  =====
+
+The reset column gives the value after a core reset. Fields marked rx follow
+the member's rx side, which a core reset does not touch, and they are cleared
+by the member's rx reset. The alarm and the fill level come from the read side,
+which holds its last values while its gate is closed. Slot map bit ``s`` set
+means that slot ``s`` is available (kept). The
+offsets +0x03 to +0x07 and +0x15 to +0x1F are unmapped. The status registers
+are indexed by the instance number read from the overhead, and an instance
+that no lane pair carries in lock reads 0. The overflow and CRC counts wrap.
+The empty-read register is the
+difference of the member's running empty-read count between the last two
+frame boundary pulls, so a read close to a boundary can fall into either
+frame, and the value of a frame that overlaps a reset has no meaning.
+
+The enable, start level and alarm level act on the member at once. The
+start level matters only in FLUSH. A start level of 0 lets the read side
+enter RUN as soon as it may run, and an alarm level of 0 raises the alarm
+throughout RUN.
+
+8.3  Slot map layout at the partition
+-------------------------------------
+
+The eight slot map registers reach the partition as ``cfg_slot_map[159:0]``,
+where bit ``40i + 20c + s`` is the register of instance ``i`` and calendar
+``c`` (0 = A, 1 = B), bit ``s``. R reaches it as ``cfg_reps[9:0]``.
+
+8.4  Commits
+------------
+
+The shadow registers are copied to the partition as one unit, called a
+commit. The top keeps a held copy of each member's shadow registers and
+drives it on ``cfg_slot_map`` and ``cfg_reps``. A commit of member ``m``
+starts when the engine is idle (no packet partly accepted), the member's
+commit toggles agree (``cfg_req`` equals the synchronized ``cfg_ack``), and
+either the shadow differs from the held copy or a forced commit is due. The
+held copy then takes the shadow and ``cfg_req`` toggles. The partition takes
+the held copy into its working copy and returns the toggle on ``cfg_ack``.
+The held copy does not change until that acknowledge arrives.
+
+A forced commit is due for each member after a core reset and for member
+``m`` when its synchronized write-side ready level rises, and it is cleared
+when its commit is sent. Commit pending is shown for member ``m`` while
+``cfg_req`` differs from the synchronized ``cfg_ack``, while the shadow
+differs from the held copy, or while a forced commit is due. After its own rx
+reset the partition works with all slots unavailable and R = 1023 until the
+next commit arrives.
+
+The blocks that pass the slot filter after the commit reaches the working
+copy are filtered with the new map. To change the slots of a running
+instance without a hit, software writes the map of the calendar that is not
+in use, waits until commit pending is clear, and then has the source switch
+calendars.
+
+
+9  Partition ports
+==================
+
+9.1  Port list
+--------------
+
+The ports of ``fxt_member`` are listed in the next table. The west ports run
+on ``rx_clk`` and have the meaning of the top's ``rx_*<k>`` ports. The others
+sit on the east edge. A toggle is a one-bit request or acknowledge that
+changes value once per transfer, and held data is stable while its transfer
+is in flight.
+
+===================  ===  =====  ==============  ================================================
+Port                 Dir  Width  Clock           Function
+===================  ===  =====  ==============  ================================================
+``rx_clk``           in   1                      Recovered clock
+``rx_rst_n``         in   1      async           rx reset, raw, active low
+``rx_valid``         in   1      rx_clk          Blocks present
+``rx_data``          in   528    rx_clk          Eight 66b blocks
+``core_clk``         in   1                      Regional gated core clock
+``core_rst_n``       in   1      async           Core reset, raw, active low
+``rd_run``           in   1      core_clk        Read side may run (section 6.2)
+``rd_req``           in   1      core_clk        Read one word
+``rd_present``       out  1      core_clk        Word present
+``rd_data``          out  528    core_clk        Word blocks, block 0 lowest
+``rd_tag``           out  40     core_clk        [31:0] block tags, [39:32] word number
+``cnt_req``          in   1      core, toggle    Snapshot request
+``cnt_ack``          out  1      rx, toggle      Snapshot acknowledge
+``cnt_data``         out  112    rx, held        Snapshot
+``cfg_req``          in   1      core, toggle    Commit request
+``cfg_ack``          out  1      rx, toggle      Commit acknowledge
+``cfg_slot_map``     in   160    core, held      Slot map (section 8.3)
+``cfg_reps``         in   10     core, held      Repetitions R
+``cfg_start_level``  in   6      core_clk        Start level, words
+``cfg_alarm_level``  in   6      core_clk        Alarm level, words
+``sts_ready``        out  1      rx              Write side ready
+``sts_clk_toggle``   out  1      rx              Bit 2 of a free-running rx counter
+``sts_oh_lock``      out  4      rx              Overhead lock, bit i for instance i
+``sts_mf_lock``      out  4      rx              Multiframe lock, bit i for instance i
+``sts_cal``          out  4      rx              Calendar in use, bit i for instance i
+``sts_crc_gray``     out  32     rx, Gray        CRC error count of instance i at [8i+7:8i]
+``sts_ovf_gray``     out  8      rx, Gray        Overflow count
+``sts_level``        out  7      core_clk        Fill, words
+``sts_alarm``        out  1      core_clk        High-level alarm
+``sts_empty_count``  out  16     core_clk        Empty reads, running count, wraps
+``scan_en``          in   1                      Scan shift enable
+``scan_in``          in   7                      Scan chain inputs
+``scan_out``         out  7                      Scan chain outputs
+===================  ===  =====  ==============  ================================================
+
+9.2  Read port
+--------------
+
+A request high on ``rd_req`` in cycle ``t`` is answered in cycle ``t + 3``
+with ``rd_present``, ``rd_data`` and ``rd_tag``. An empty answer has
+``rd_present`` low and zeros on ``rd_data`` and ``rd_tag``. Each request is
+answered, whatever the state of the read side. The answer of a cycle without
+a request is an empty word.
+
+9.3  Toggle transfers
+---------------------
+
+The partition acts on a toggle whenever the synchronized request differs from
+its own acknowledge, and then copies the request to the acknowledge. For
+``cnt_req`` it loads ``cnt_data`` with the snapshot in the layout of the next
+table and holds it until the next request. For ``cfg_req`` it copies
+``cfg_slot_map`` and ``cfg_reps`` into its working copy and pulses a search
+restart when R changed. The top keeps the held data stable from its toggle
+until the acknowledge returns, and it sends no new request before then.
+
+============  ==============================================
+cnt_data      Content
+============  ==============================================
+[15:0]        N, words written since the write side's reset
+[39:16]       Position record of instance 0
+[63:40]       Position record of instance 1
+[87:64]       Position record of instance 2
+[111:88]      Position record of instance 3
+============  ==============================================
+
+A position record is ``{word number[7:0], block 0 position[15:0]}``. Both
+acknowledges are 0 during an rx reset. Because the partition compares request
+and acknowledge rather than looking for a change, a request that is left
+unanswered by a reset on either side is answered once both sides run.
+
+
+10  Resets and lost clocks
+==========================
+
+10.1  Reset timing
+------------------
+
+``core_rst_n`` and ``rx_rst_n<k>`` are asserted asynchronously and each
+clock region synchronizes them on its own clock. The pin-level timing that
+follows is given in the next table, with edges counted on the clock of the
+region after the reset pin changes.
+
+======================================================  ====================
+Event                                                   Rising clock edge
+======================================================  ====================
+Registers take their reset values                       3rd after assertion
+Last edge with the reset applied                        4th after release
+First input transfer sampled in normal operation        5th after release
+======================================================  ====================
+
+Transfers offered in the two cycles after assertion can be lost, whether or
+not they complete a handshake. A reset pin must be held low for at least eight
+cycles of its clock, to avoid a read side that leaves its reset before the
+write side has cleared its ready level and pointer. A pull in the cycle before the fifth edge
+after release is accepted, and ``cfg_in_ready`` rises no later than two
+cycles after that edge.
+
+10.2  Core reset alone
+----------------------
+
+The effect of a core reset, with the rx resets released and the recovered
+clocks running, is given at each port in the next table.
+
+=======================  ==========================================================
+Port                     Effect of a core reset alone
+=======================  ==========================================================
+``cfg_in_*``             ``cfg_in_ready`` is low. A packet partly accepted is
+                         discarded, and the first word accepted afterwards is a
+                         header.
+``cfg_out_*``            ``cfg_out_valid`` is low and a response in progress is
+                         abandoned.
+``line_pull``            Ignored. Pulls in the pipeline are lost.
+``line_valid``, data     ``line_valid`` is low.
+``line_count_*``         ``line_count_valid`` is low. Count words resume at the
+                         boundary of frame 1 as stated in section 5.4.
+``rx_*<k>``              Accepted as usual. The rx sides keep running, and their
+                         buffers are not read until the members are enabled
+                         again.
+Registers                Reset values of section 8, both tables not valid and not
+                         complete, no member lost, entry pointer 0.
+Partition ports          Gates closed, ``rd_req`` low, read sides in reset. A
+                         forced commit per member brings each working copy back to
+                         the reset values (all slots unavailable, R = 1023), and the
+                         trackers then search again.
+=======================  ==========================================================
+
+A read side whose gate is closed at the end of a core reset leaves its own
+reset after the gate opens again, so its first few answers are empty words.
+
+10.3  Member rx reset alone
+---------------------------
+
+The effect of a reset on ``rx_rst_n<k>`` alone is given at each port in the
+next table.
+
+=======================  ==========================================================
+Port                     Effect of an rx reset of member k alone
+=======================  ==========================================================
+``rx_valid<k>``, data    Ignored, and the input register is cleared.
+``line_*``               Pulls keep their latency. Member k's halves are empty for
+                         each pull from the cycle in which ``rx_rst_n<k>`` falls,
+                         and the three pulls before may still get words written
+                         before the reset. After the reset the read side waits for
+                         the ready level, ``rd_run`` and the start level. Other
+                         members are not affected.
+``line_count_*``         Member k's count words are not good for each frame that
+                         the reset overlaps (section 5.4).
+``cfg_*``                Not affected. Member k's registers keep their values.
+Status                   Lock, counts, fill and ready read 0. Commit pending is set
+                         until the forced commit that follows the ready level is
+                         acknowledged. Member k is marked lost if the reset lasts
+                         over about 32 core cycles.
+Partition                Accumulator, pointers, word count, position records and
+                         snapshot are cleared, the trackers search, and the working
+                         copy takes the reset values until the next commit.
+=======================  ==========================================================
+
+10.4  Lost clock
+----------------
+
+When a recovered clock stops, the member is marked lost after 32 core cycles
+(section 6.4) and its read side discards. Its commits and snapshot requests
+stay outstanding, so commit pending stays set and its count words are not
+good. When the clock returns, the member is no longer lost after 16 toggle
+changes, and the read side restarts from FLUSH with the start level, so no
+word from before the stop is carried. A pulse on ``rx_rst_n<k>`` while the
+clock is stopped takes effect on the first edges after the clock returns.
+
+
+11  Requests that meet
+======================
+
+The outcome of each case in which two requests meet on one address or
+resource is given in the next table. Where the order is free, both outcomes
+are correct, and a testbench must accept either.
+
++------------------------------------+--------------------------------------------------------------+
+| Case                               | Outcome                                                      |
++====================================+==============================================================+
+| Write to a shadow register while   | The shadow takes the value and reads it back at once. The    |
+| the member's commit is pending     | pending commit completes with the old held copy, and a       |
+|                                    | further commit then carries the new value. The partition     |
+|                                    | ends with the last value written, and intermediate values    |
+|                                    | can be skipped.                                              |
++------------------------------------+--------------------------------------------------------------+
+| Several shadow registers written   | Committed together after the last word of the packet, never  |
+| by one packet                      | in part. A packet with a long gap between its words is not   |
+|                                    | committed before its last word.                              |
++------------------------------------+--------------------------------------------------------------+
+| Two packets write one register     | The packets are handled in order and the later value stays.  |
+|                                    | For a shadow register the partition can receive both values  |
+|                                    | in turn or only the later one.                               |
++------------------------------------+--------------------------------------------------------------+
+| Read of a register that a commit   | A shadow register reads the written value. The held and      |
+| is changing                        | working copies cannot be read, and commit pending shows the  |
+|                                    | progress of the commit.                                      |
++------------------------------------+--------------------------------------------------------------+
+| Several registers read by one      | Each register is sampled when its response word is formed,   |
+| packet                             | so the words are not one snapshot.                           |
++------------------------------------+--------------------------------------------------------------+
+| Write to a standby entry while a   | The word is dropped and sets the error flag. The swap goes   |
+| swap is pending                    | ahead with the complete table.                               |
++------------------------------------+--------------------------------------------------------------+
+| Swap request and table words in    | The words act in address order. If the standby table is      |
+| one packet                         | complete, the request becomes pending and the later table    |
+|                                    | words are dropped with error. Otherwise the request is       |
+|                                    | ignored and the table words are written.                     |
++------------------------------------+--------------------------------------------------------------+
+| Swap request while a swap is       | No effect. One swap takes place.                             |
+| pending                            |                                                              |
++------------------------------------+--------------------------------------------------------------+
+| Swap request and the multiframe    | Let the data word of the request be accepted in cycle W and  |
+| boundary pull                      | the boundary pull be high in cycle P. For W <= P - 8 the     |
+|                                    | swap is made at this boundary, and for W >= P + 2 at the     |
+|                                    | next one. In between the order is free, and status 0x0002    |
+|                                    | shows which table became active.                             |
++------------------------------------+--------------------------------------------------------------+
+| Read of standby entries across a   | Each word returns the entry of the table that is standby     |
+| swap                               | when the word is read, so a read packet that spans the swap  |
+|                                    | can return entries of both tables. The order is free.        |
++------------------------------------+--------------------------------------------------------------+
+| Configuration access to the        | No conflict, because they use different tables.              |
+| standby table and a pull           |                                                              |
++------------------------------------+--------------------------------------------------------------+
+| Snapshot request due while the     | No request is sent. The count words that need the missing    |
+| previous one is unacknowledged     | snapshot are not good (section 5.4).                         |
++------------------------------------+--------------------------------------------------------------+
+| Forced commit while a packet is    | The commit waits for the end of the packet and carries the   |
+| being accepted                     | shadow with that packet's writes.                            |
++------------------------------------+--------------------------------------------------------------+
+| Commit and an rx reset of the      | A commit in flight is answered after the reset, because the  |
+| member                             | partition compares request and acknowledge. The forced       |
+|                                    | commit that follows the ready level then sends the held copy |
+|                                    | again.                                                       |
++------------------------------------+--------------------------------------------------------------+
+| Write to a member whose clock is   | Accepted and answered as usual. Commit pending stays set     |
+| lost or in rx reset                | until the rx side runs and acknowledges.                     |
++------------------------------------+--------------------------------------------------------------+
+| Enable, start level or alarm level | In effect from the next cycle of the member's read side. The |
+| written during traffic             | start level is used only in FLUSH.                           |
++------------------------------------+--------------------------------------------------------------+
+| Enable cleared while the active    | The member is no longer read and its halves are empty. Its   |
+| table names the member             | gate stays open while the table names it.                    |
++------------------------------------+--------------------------------------------------------------+
+| Pull in the first cycle after a    | Accepted, reads entry 0 of frame 0, and gets a line word     |
+| core reset                         | with both halves empty, because no table is valid.           |
++------------------------------------+--------------------------------------------------------------+
+

@@ -1,0 +1,515 @@
+==============================
+Gimli-FXT specification
+==============================
+
+Gimli-FXT is the FlexE group transport block of a packet-optical line card.
+Each of the four blocks of the chip serves one 800G coherent line and four
+400GBASE-R FlexE members. The block receives eight 66b blocks per cycle from
+each member, keeps the overhead blocks and the blocks of available calendar
+slots, and merges the survivors of all four members onto a 16-block line
+word for each framer pull. It is implemented in ASAP7 at a 1.0 GHz core
+clock.
+
+The design has two levels. The top level ``gimli_fxt`` holds the
+configuration engine, the schedule tables, the pull pipeline, the line merge
+and the count words. The member partition ``fxt_member`` is hardened once
+and placed four times (``u_member0`` to ``u_member3``). The ports, formats
+and registers are given in the Gimli-FXT interface specification, and this
+document does not repeat them.
+
+The levels are summarized in the next table. The cell counts are plan
+estimates, and the outline is fixed from measured areas at RTL freeze.
+
+===========  ==============  ==================  ===========================  ======  =========
+Level        Module          Cells (estimate)    Macros                       Layers  IR share
+===========  ==============  ==================  ===========================  ======  =========
+Top          ``gimli_fxt``   15,000 of its own   2 x ``fakeram7_256x32``      M1-M7   2.0%
+Partition    ``fxt_member``  25,000 each         9 x ``fakeregfile_64x64``    M1-M6   1.0%
+===========  ==============  ==================  ===========================  ======  =========
+
+
+1  Function
+===========
+
+1.1  Member input
+-----------------
+
+Each partition captures ``rx_data`` and ``rx_valid`` in an input register at
+its west edge on the member's recovered clock. There is no back-pressure,
+so data that arrives while the member is in reset is lost. A member carries
+four 100G instances interleaved block by block, so each instance occupies
+one lane pair (lanes p and p + 4) once its overhead phase is found.
+
+1.2  Overhead tracking
+----------------------
+
+The overhead trackers follow each instance: marker search and overhead lock,
+multiframe lock from the OMF bit, the CRC-16 of overhead blocks 0 to 2, the
+calendar in use by majority of the three C copies, and the calendar position
+(slot 0 to 19, repetition 0 to R - 1) of each block. The parameter
+``TRACKERS`` sets the number of trackers per partition. It is 4 in the plan
+and can be reduced to 2, in which case each tracker serves two lane pairs in
+turn. Throughput is the same for each value. A data delay holds the blocks
+until the tracker decision for their lane pair is ready.
+
+1.3  Slot filter
+----------------
+
+The filter keeps a block when its lane pair is in overhead lock and the block
+is an overhead block or belongs to an available slot of its instance and
+calendar. Kept blocks are passed bit for bit with a 4-bit tag and a 16-bit
+calendar position. The slot map holds 4 instances x 2 calendars x 20 slots.
+
+1.4  Packer
+-----------
+
+The packer compacts up to eight survivors a cycle into full eight-block words
+in three stages (keep count, compaction, accumulator). The accumulator holds
+up to 15 blocks, because at most 7 blocks wait after a word leaves and at most
+8 arrive in the next cycle. At most one word leaves per cycle, which matches
+the input rate of one word of blocks per cycle. Each word carries its eight
+tags and the calendar position of block 0.
+
+1.5  Elastic buffer
+-------------------
+
+The elastic buffer moves words from the recovered clock to the core clock.
+It is 64 words deep and 576 bits wide, built from nine ``fakeregfile_64x64``
+macros (macro k holds word bits [64k+63:64k]). The stored word is the 528
+block bits, the 32 tag bits and the 8-bit word number, with the top 8 bits
+zero. The pointers cross as 7-bit Gray codes through two-flop synchronizers.
+
+The write side numbers the words it writes and keeps, for each instance, a
+record of the word number and block 0 position of the last word that started
+with a block of that instance. The word count and the four records are held in
+one register and are read by the top through a request and acknowledge toggle
+pair, so that they are always sampled together.
+
+The read side runs on the partition's gated core clock. It discards while
+the member is not in use, waits for the start level after each flush, and
+then returns one word per request, or an empty word when the buffer is empty.
+Empty reads are expected because reads are over-provisioned, and they are
+counted rather than raised as an alarm. Overflow and the high-level alarm
+are the error indications. Section 4 derives the depth and the thresholds.
+
+1.6  Line merge and schedule
+----------------------------
+
+Each pull reads one entry of the active schedule table. The entry names up to
+two members, one for each half of the line word, and the top sends a read
+request to each. The two answers are placed side by side with their tags.
+The merge decides whether a half is present from its own record of the
+requests it sent and from the word-present bit of the partition, and it never
+samples a partition whose gate is closed.
+
+The active and standby tables are two ``fakeram7_256x32`` macros. Software
+loads the standby table and requests a swap, which takes effect at the next
+line multiframe (32 frames of 256 pulls), so that members are added and
+removed without a hit on the others. Each table has a valid flag, because the
+macros have no reset state, and pulls return empty halves while the active
+table is not valid.
+
+1.7  Count words
+----------------
+
+At each line frame boundary the top requests a snapshot from each member and
+emits, one frame later, a count word with the number of blocks written in the
+previous frame and the four position records. Because each record is tied to
+a word number that also appears in the line tag, the far end can restore each
+member's rate and the calendar phase of each instance whatever the buffer
+fill. A count word is marked not good when its frame overlapped a reset of
+either domain, when the member was not enabled, or when a snapshot missed its
+frame.
+
+1.8  Configuration
+------------------
+
+The configuration engine takes packets from a 32-bit valid/ready stream on
+the north edge and answers each with a response. It runs on the ungated core
+clock and waits on nothing that depends on a recovered clock or a gated
+region. Member settings that the rx side uses (slot maps and R) are written
+into shadow registers and sent to the partition as one commit per packet
+through a request and acknowledge toggle pair, with the held copy stable until
+the acknowledge returns. After either reset a forced commit sends the
+settings again, so the partition and the registers cannot disagree.
+
+
+2  Clocks, modes and resets
+===========================
+
+2.1  Clocks
+-----------
+
+The clocks are listed in the next table. The recovered clocks are
+asynchronous to ``core_clk`` and to each other.
+
+===================  =================  ====================  ===========  ===================
+Clock                Partition port     Functional period     Shift        Setup / hold unc.
+===================  =================  ====================  ===========  ===================
+``core_clk``         ``core_clk``       1.000 ns              10 ns        30 ps / 10 ps
+``rx_clk0..3``       ``rx_clk``         1.2798 ns             10 ns        40 ps / 10 ps
+===================  =================  ====================  ===========  ===================
+
+The recovered clock period is that of 781.25 MHz at +100 ppm. The
+partition's ``core_clk`` is the output of its regional gate in the top.
+
+2.2  Modes
+----------
+
+In functional mode ``scan_en`` is held at 0. In scan shift every clock runs at
+100 MHz, ``scan_en`` is held at 1 and the resets are held inactive. Timing is
+signed off at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with
+5% OCV. The SRAM views of the kit are typical only and are derated by 10%, so
+figures that rest on them are estimates. The flow's own SDC leaves
+``scan_en`` free, because a test enable held at 1 stops the static timer from
+passing clock edges through the gates and would leave the gated flops
+untimed during hold repair in shift. The sign-off modes hold it by case
+analysis.
+
+2.3  Resets
+-----------
+
+Both resets are asserted asynchronously and released through a synchronizer
+in each clock region (``fxt_reset_sync``). The synchronizer has two
+asynchronous-reset flops followed by two ordinary flops, so synchronous logic
+sees the assertion only on a clock edge of its own region. All other logic
+uses the last flop as a synchronous reset, because the ASAP7 scan flops have
+no reset pin. The read side of each buffer has its own synchronizer for the
+member's rx reset and is in reset while either reset is active. A
+synchronous reset needs clock edges, so the write side raises a ready level
+once its reset has been clocked through, and the read side does not leave
+FLUSH before it sees that level. No port accepts a transfer while the logic
+behind it is in reset.
+
+2.4  Lost clocks
+----------------
+
+The top watches each recovered clock from its ungated domain through a
+toggle that the partition drives from a free-running counter. A member whose
+toggle stops for 32 core cycles is marked lost. Its reads return empty words
+and its buffer is discarded, so no word written before the stop is carried
+after the clock returns. A reset pulse that arrives while the clock is
+stopped is applied on the first edges after it returns, because the
+asynchronous flops of the synchronizer hold it.
+
+
+3  Pull-to-data pipeline
+========================
+
+The pull-to-data latency is counted at the pins, from the cycle in which
+``line_pull`` is high to the cycle in which ``line_valid`` is high for that
+pull. The framer allows at most 11 cycles, and the design takes 8, which
+leaves 3 cycles for later physical needs. The stages are given in the next
+table, with ``line_pull`` high in cycle 0.
+
+====  ================================================  ====================  ======
+Edge  Stage                                             Place                 Cycles
+====  ================================================  ====================  ======
+1     ``line_pull`` captured in the pull register       Top, east edge        1
+2     Active table macro read at the entry pointer      Top, east edge        1
+3     Entry registered and decoded, requests launched   Top                   1
+4     Request captured in the partition input register  Partition, east edge  1
+5     Buffer macro read                                 Partition             1
+6     Word registered in the partition output register  Partition, east edge  1
+7     Merge select register                             Top, middle           1
+8     Line output register drives ``line_valid``        Top, east edge        1
+9-11  Spare up to the framer limit                                            3
+====  ================================================  ====================  ======
+
+The path crosses the block twice through two macro reads. No register sits in
+the channel on either side of the partition boundary, so the paths from edge 3
+to edge 4 and from edge 6 to edge 7 carry the strip wiring, the channel and
+the partition's edge wiring in one cycle. This also keeps the boundary paths
+long enough for hold at FF without a hold cell on each of the 572 read bits.
+
+
+4  Elastic buffer sizing
+========================
+
+4.1  Read rate
+--------------
+
+A fully provisioned member keeps all eight blocks of each rx cycle, which is
+one word per rx cycle, or 0.78133 words/ns at +100 ppm. With the framer
+pulling in every cycle, a member named S times in the 256 entries of a frame
+is read at S/256 words/ns, so a full member needs S = 201 (200.02 rounded up).
+Four members together need about 401 of the 512 halves for the 12.5 Gblocks/s
+that the line is provisioned for, plus one entry per member for rounding.
+
+4.2  Worst fill
+---------------
+
+The schedule rule requires any 32 consecutive entries to hold
+``m = floor(S/8)`` or ``m + 1`` entries of a member with share S. The largest
+excess of writes over reads over a window of n pulls is bounded as follows,
+with n = 32q + r and the write rate taken as S/256 words/ns:
+
+- q consecutive 32-entry windows hold at least
+  ``max(q * m, S - (8 - q)(m + 1))`` reads,
+- r further entries hold at least ``max(0, r - 32 + m)`` reads, because the
+  32-entry window that contains them holds at least m,
+- after a whole frame of 256 pulls the excess is not positive.
+
+Evaluating this bound for every S from 1 to 256 gives at most 10.25 words, at
+S = 132 with q = 4 and r = 16. For a full member (S = 201) the bound is
+6.4 words.
+
+The worst fill is the sum of the terms in the next table. The fill is
+counted from the last time the read side found the buffer empty or entered
+RUN.
+
+=========================================================  ===========
+Term                                                       Words
+=========================================================  ===========
+Start level at RUN entry                                   8
+Write pointer lag into ``core_clk`` (about 4 ns)           4
+Schedule excess, any legal table                           10.25
+Largest survivor burst                                     2.5
+Read pointer lag into ``rx_clk`` (3 rx cycles, 3.84 ns)    4
+Total, as seen by the write side                           28.75
+=========================================================  ===========
+
+The survivor burst is largest when 10 of the 20 slots of each instance are
+available and contiguous, and all four instances are in phase. The packer then
+delivers words at the full rate of one per rx cycle for 5 cycles and nothing
+for the next 5, which is 2.5 words above the average. Fewer or more available
+slots give a smaller burst.
+
+The worst fill of 28.75 words stays within the 64 words of the buffer with a
+margin of 35 words. A bunched table breaks this. A member of 48 slots (121
+entries) with all its entries at the start of the frame goes 135 ns without a
+read, in which 63 words arrive on top of the start level.
+
+4.3  Start level and alarm
+--------------------------
+
+The start level defaults to 8 words, a reserve of about the schedule excess
+of a full member (6.4 words), so that the first frames after a start seldom
+find the buffer empty. Empty reads are harmless, and each word of start level
+adds one word to the worst fill. The
+alarm level defaults to 56 words. It sits 27 words above the worst legal fill,
+so legal traffic never raises it, and 8 words below full, which gives about
+10 ns of warning before a full member overflows.
+
+
+5  Clock plan
+=============
+
+5.1  Trunk and gates
+--------------------
+
+``core_clk`` enters at the middle of the east edge. A balanced binary trunk on
+M6 and M7 runs from a root near the pin to two branch points at y = 84 and
+y = 252 um, and from each to two regional gates at the east edges of the
+partitions (y = 42, 126, 210 and 294 um). The merge datapath gate and the taps
+of the top's ungated logic hang from the root. Each gate is an
+``ICGx2_ASAP7_75t_R`` with ``scan_en`` as test enable.
+
+Each gate enable comes from a register placed beside the gate on the top's
+leaf clock. The enable therefore launches at full leaf insertion delay into a
+gate that is clocked early on the trunk. This offset and that of the port
+registers (section 5.3) are the intentional offsets between regions. Both are
+timed with the offset at both corners, with no exception. The trunk plan (tap and gate sites and planned latency per region)
+is committed as a file before clock tree synthesis, and the routed result is
+reported against it for each region at both corners.
+
+5.2  Planned latencies
+----------------------
+
+The planned latencies are given in the next table. All figures are plan
+estimates. The FF column assumes that cell delays scale by about 0.5 from SS
+to FF, as the buffer tables of the kit do, and that trunk wire delay does
+not scale.
+
+==============================  =======================  ==========  ==========  ========
+Region                          Sinks (estimate)         SS          FF          Limit
+==============================  =======================  ==========  ==========  ========
+Trunk to regional gate pins     5 gates                  180 ps      110 ps
+Partition core leaves           1,000 flops, 9 macros    430 ps      240 ps      600 ps
+Top core leaves                 4,500 flops, 2 macros    430 ps      240 ps      600 ps
+Top port registers              1,350 flops              300 ps      170 ps      600 ps
+Partition recovered-clock tree  4,500 flops, 9 macros    280 ps      150 ps      350 ps
+==============================  =======================  ==========  ==========  ========
+
+The top tree is balanced to the partition's internal latency as given by the
+partition's timing views at SS and at FF, because the trunk, the gates and the
+leaf trees scale differently between corners.
+
+5.3  Port registers
+-------------------
+
+The output budgets leave little room for clock insertion. A line output must
+be at its pin 1000 - 450 - 30 = 520 ps after the edge at ``core_clk``, and a
+configuration output 1000 - 500 - 30 = 470 ps after it. With the leaf latency
+of 430 ps this leaves 90 ps and 40 ps for clock-to-output, the port buffer and
+the wire, which is not enough. The registers that drive ``line_*``,
+``cfg_out_*`` and ``cfg_in_ready``, and those that capture ``line_pull`` and
+``cfg_in_*``, are therefore planned on short taps of the trunk at 300 ps (SS),
+which leaves 220 ps and 170 ps. This is an intentional offset of 130 ps
+against the top leaves. Paths from the top leaves into these registers lose
+130 ps of setup and paths out of them gain 130 ps, and both windows are
+checked at SS and FF with the offset that each corner delivers.
+
+The member inputs have a minimum input delay of 0. Their hold check at the
+input register therefore needs the input path to be longer than the
+register's recovered-clock insertion (280 ps planned at SS) plus hold time and
+uncertainty. This is a plan risk on 2,124 input bits, and the hold buffering
+it needs is counted against the top's and the partition's cell plans once the
+first placement measures it.
+
+5.4  Skew budgets
+-----------------
+
+The core skew limit of 100 ps across top and partitions and the recovered
+clock limit of 80 ps are shared out as given in the next table (plan
+estimates).
+
+==========================================  ==========  ==========
+Share                                       SS          FF
+==========================================  ==========  ==========
+Regional gate clock pins                    30 ps       20 ps
+Leaf tree skew within one region            40 ps       25 ps
+Mean latency of top against partitions      20 ps       15 ps
+Reserve                                     10 ps       10 ps
+Core total (limit 100 ps)                   100 ps      70 ps
+Recovered-clock tree skew (limit 80 ps)     60 ps       35 ps
+==========================================  ==========  ==========
+
+5.5  Gate enable window
+-----------------------
+
+The enable offset is the top leaf latency minus the gate pin latency, which is
+250 ps at SS and about 130 ps at FF. For setup the enable must reach the gate
+before the next edge at the gate pin, so clock-to-output, wire and gate setup
+share 1000 - 250 - 30 = 720 ps at SS. For hold the enable changes at least the
+offset after the edge at the gate pin, which leaves about 130 - 10 = 120 ps at
+FF before the gate's own hold time. The window is checked at both corners with
+the offset that each corner delivers.
+
+
+6  Floorplan
+============
+
+6.1  Partition
+--------------
+
+The partition area follows from the plan's cell count, the kit's cell sizes
+and the macros. The plan takes 0.15 um2 per cell with one cell in five a scan
+flop, which leaves 0.0975 um2 for the other cells, and uses the flop count of
+section 8. The arithmetic is given in the next table (plan estimate).
+
+===================================================  ===============
+Item                                                 Area
+===================================================  ===============
+5,500 scan flops x 0.3645 um2 (``SDFHx1``)           2,005 um2
+19,500 other cells x 0.0975 um2                      1,901 um2
+Growth for scan, tree and repair, 20%                781 um2
+9 macros x 234.1 um2 (8.36 x 28.0 um)                2,107 um2
+Placed area                                          6,794 um2
+Partition at 54% utilization                         12,581 um2
+===================================================  ===============
+
+At 2.3 : 1 this gives 170.1 x 74.0 um, and the partition core is planned at
+about 171 x 74 um (all four in orientation R0). Inside the partition the data
+flows west to east. The input register sits at the west edge, the trackers,
+filter and packer in the west and middle, and the nine macros in the east part
+with their pin edges (M4, on one side of each macro) facing logic channels.
+The read side and the output registers sit at the east edge.
+
+6.2  Die
+--------
+
+The die dimensions are derived in the next table.
+
+===================================================  ===============
+Item                                                 Size
+===================================================  ===============
+Four partitions, 4 x 74 um                           296 um
+Three channels between partitions, 3 x 10 um         30 um
+South and north margins, 2 x 5 um                    10 um
+Die height                                           336 um
+West margin (port buffers, recovered-clock roots)    5 um
+Partition width                                      171 um
+Channel between partitions and top strip             10 um
+Top strip                                            54 um
+Die width                                            240 um
+===================================================  ===============
+
+The die is 240 x 336 um, which is 1 : 1.40. Partition k occupies x = 5 to
+176 um and y = 5 + 84k to 79 + 84k um. The channels are 10 um wide, within
+the 12 um limit. The top strip runs from x = 186 to 240 um, with configuration
+at its north end, the schedule tables and pull register at mid-east and the
+merge in the middle. Its own cells and the two 351 um2 table macros take about
+3,900 um2 on the same rule, about 22% of the strip, which leaves room for the
+boundary wiring of 572 read bits per partition.
+
+6.3  Pins
+---------
+
+The pin counts per edge are given in the next table. Pins on the west and
+east edges use the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch).
+
+====================  ================================================  =====  ===========
+Edge                  Pins                                              Count  Length
+====================  ================================================  =====  ===========
+Top west              Member k in quarter k from the south, 531 each    2,124  336 um
+Top east              Line, pull, count words, ``core_clk``, reset      1,278  336 um
+Top north             Configuration streams                             70     240 um
+Top south             Scan                                              67     240 um
+Partition west        ``rx_*``                                          531    74 um
+Partition east        ``core_*``, ``rd_*``, ``cnt_*``, ``cfg_*``,       964    74 um
+                      ``sts_*``, ``scan_*``
+====================  ================================================  =====  ===========
+
+The densest edge is the partition's east edge, with 964 pins on 74 um. Spread
+over M4 and M6 this is about 480 pins per layer, or one pin per 150 nm, which
+is three M4 tracks or two M6 tracks.
+
+
+7  Power plan
+=============
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, and its supply
+pins are on M6. The top adds M7 straps over the whole block, joined to the
+partitions' M6 pins, and its supply pins are on M7. The block is fed where the
+chip's M8 straps cross the block's M7 straps.
+
+The static IR-drop limit of 3% per rail is shared out between the levels,
+because their drops add. The partition takes 1% (7 mV at 0.70 V) and the top
+2% (14 mV). Static drop is computed at the TT workload power with the macro
+powers of the next table.
+
+=========================  ======  ========  ============
+Macro                      Each    Count     Total
+=========================  ======  ========  ============
+``fakeregfile_64x64``      1.2 mW  36        43.2 mW
+``fakeram7_256x32``        0.8 mW  2         1.6 mW
+=========================  ======  ========  ============
+
+The logic power comes from the workload run's activity and is not estimated
+here.
+
+
+8  Test
+=======
+
+Every functional register is a scan flop (``SDFH``, so the chains invert),
+except the asynchronous-reset flops of the reset synchronizers. Chains stay
+within one clock domain and hold at most 1,000 flops. The chain count is
+derived from the flop counts in the next table, which are plan estimates to
+be replaced by the first synthesis.
+
+=================  ===================  ==========  ==========================
+Domain             Flops (estimate)     Chains      Flops per chain
+=================  ===================  ==========  ==========================
+Partition rx_clk   4,500                5           900
+Partition core     1,000                2           500
+Top core           4,500                5           900
+=================  ===================  ==========  ==========================
+
+Each partition therefore has 7 chains and the top 5 of its own, so the top's
+scan ports are 5 + 4 x 7 = 33 bits wide. Two chains are planned for the
+partition's core domain because 1,000 flops would sit exactly at the limit.
+The top's five chains hold at most 5,000 flops, and a first synthesis above
+that adds a chain and widens the scan ports. Shift runs at 100 MHz with the
+clock gates held open by ``scan_en``.

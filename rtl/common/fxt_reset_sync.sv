@@ -1,0 +1,33 @@
+// ---------------------------------------------------------------------------
+// fxt_reset_sync.sv  Reset synchronizer with synchronous output
+// ---------------------------------------------------------------------------
+
+module fxt_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_out
+);
+
+  logic release_stage1;
+  logic release_stage2;
+  logic reset_stage3;
+
+  // Asynchronous assertion, release after two clocks
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      release_stage1 <= 1'b0;
+      release_stage2 <= 1'b0;
+    end else begin
+      release_stage1 <= 1'b1;
+      release_stage2 <= release_stage1;
+    end
+  end
+
+  // Two ordinary flops follow so that assertion also reaches the logic on a
+  // clock edge. The asynchronous output must never drive synchronous logic.
+  always_ff @(posedge clk) begin
+    reset_stage3 <= ~release_stage2;
+    rst_out      <= reset_stage3;
+  end
+
+endmodule
