@@ -67,13 +67,13 @@ module fxt_tracker_bank #(
   // Block type 0x4B, O code 0x5, majority of the three C copies
   always_ff @(posedge clk) begin
     for (int j = 0; j < 8; j++) begin
-      lane_marker[j]           <= in_data[66*j+64 +: 2] == 2'b10
-                                  && in_data[66*j +: 8] == 8'h4B
-                                  && in_data[66*j+32 +: 4] == 4'h5;
-      lane_cal[j]              <= (in_data[66*j+8] && in_data[66*j+11])
-                                  || (in_data[66*j+8] && in_data[66*j+12])
-                                  || (in_data[66*j+11] && in_data[66*j+12]);
-      lane_omf[j]              <= in_data[66*j+9];
+      lane_marker[j]            <= in_data[66*j+64 +: 2] == 2'b10
+                                   && in_data[66*j +: 8] == 8'h4B
+                                   && in_data[66*j+32 +: 4] == 4'h5;
+      lane_cal[j]               <= (in_data[66*j+8] && in_data[66*j+11])
+                                   || (in_data[66*j+8] && in_data[66*j+12])
+                                   || (in_data[66*j+11] && in_data[66*j+12]);
+      lane_omf[j]               <= in_data[66*j+9];
       lane_inst_field[2*j +: 2] <= in_data[66*j+16 +: 2];
     end
   end
@@ -100,15 +100,15 @@ module fxt_tracker_bank #(
     for (genvar k = 0; k < 2; k++) begin : g_half
       localparam int LANE = p + 4*k;
 
-      assign pair_marker[p][k]        = lane_marker[LANE];
-      assign pair_cal[p][k]           = lane_cal[LANE];
-      assign pair_omf[p][k]           = lane_omf[LANE];
-      assign pair_inst_field[p][k]    = lane_inst_field[2*LANE +: 2];
-      assign pair_payload[p][k]       = trk_data[66*LANE +: 64];
-      assign trk_lock[LANE]           = pair_lock[p][k];
-      assign trk_oh[LANE]             = pair_oh[p][k];
-      assign trk_inst[2*LANE +: 2]    = pair_inst[p][k];
-      assign trk_pos[16*LANE +: 16]   = pair_pos[p][k];
+      assign pair_marker[p][k]      = lane_marker[LANE];
+      assign pair_cal[p][k]         = lane_cal[LANE];
+      assign pair_omf[p][k]         = lane_omf[LANE];
+      assign pair_inst_field[p][k]  = lane_inst_field[2*LANE +: 2];
+      assign pair_payload[p][k]     = trk_data[66*LANE +: 64];
+      assign trk_lock[LANE]         = pair_lock[p][k];
+      assign trk_oh[LANE]           = pair_oh[p][k];
+      assign trk_inst[2*LANE +: 2]  = pair_inst[p][k];
+      assign trk_pos[16*LANE +: 16] = pair_pos[p][k];
     end
   end
 

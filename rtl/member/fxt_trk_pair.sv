@@ -26,8 +26,8 @@ module fxt_trk_pair (
   output logic        mf_lock
 );
 
-  // Lane 0 of each port pair is lane p (the earlier block of the cycle) and
-  // lane 1 is lane p+4.
+  // Bit 0 of each two-bit lane port is lane p (the earlier block of the
+  // cycle) and bit 1 is lane p+4.
 
   typedef enum logic [1:0] {
     SEARCH = 2'd0,
