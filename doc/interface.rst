@@ -403,8 +403,10 @@ A member is read only while the line may use it:
 
 The top gates ``core_clk`` for each partition. Gate ``m`` is open while
 member ``m`` is enabled, while the active table is valid and names ``m``, and
-for 16 cycles after the last request to ``m``. Status register 0x0002 shows
-the gate state. While a gate is closed the partition's core side is stopped,
+for 16 cycles after the last request to ``m``. Every gate is also held open
+during a core reset and for 16 cycles after it, so that the partitions' gated
+registers see the synchronous reset. Status register 0x0002 shows the gate
+state. While a gate is closed the partition's core side is stopped,
 and its fill level and empty-read count hold their last values. The gates
 follow ``scan_en`` in scan shift.
 
@@ -514,7 +516,7 @@ Address  Bits     Type  Field                                            Reset
 0x0002   [3]      RO    Standby table complete                           0
 0x0002   [7:4]    RO    Clock lost, bit 4 + m for member m               0
 0x0002   [11:8]   RO    Commit pending, bit 8 + m for member m           0xF
-0x0002   [15:12]  RO    Regional gate open, bit 12 + m for member m      0
+0x0002   [15:12]  RO    Regional gate open, bit 12 + m for member m      0xF
 0x0003   [15:0]   RO    Line frames begun since core reset, wraps        0
 =======  =======  ====  ===============================================  ==========
 
@@ -747,14 +749,14 @@ Port                     Effect of a core reset alone
                          again.
 Registers                Reset values of section 8, both tables not valid and not
                          complete, no member lost, entry pointer 0.
-Partition ports          Gates closed, ``rd_req`` low, read sides in reset. A
+Partition ports          Gates open, ``rd_req`` low, read sides in reset. A
                          forced commit per member brings each working copy back to
                          the reset values (all slots unavailable, R = 1023), and the
                          trackers then search again.
 =======================  ==========================================================
 
-A read side whose gate is closed at the end of a core reset leaves its own
-reset after the gate opens again, so its first few answers are empty words.
+The gates stay open for 16 cycles after the core reset ends, and a gate that
+then closes keeps its partition's read side in the state its reset left.
 
 10.3  Member rx reset alone
 ---------------------------

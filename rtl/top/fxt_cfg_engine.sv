@@ -291,7 +291,10 @@ module fxt_cfg_engine (
               error <= 1'b1;
             end
 
-            if (address_writable & is_table) begin
+            // A pending swap owns the standby table, so its entries are refused
+            if (is_table & swap_pending) begin
+              error <= 1'b1;
+            end else if (address_writable & is_table) begin
               table_request    <= 1'b1;
               table_write      <= 1'b1;
               table_address    <= address[7:0];
@@ -305,7 +308,7 @@ module fxt_cfg_engine (
 
             if (head_last) begin
               packet_open <= 1'b0;
-              full_table  <= (start_address == TABLE_BASE) & (word_count == 16'd255);
+              full_table  <= (start_address == TABLE_BASE) & (word_count == 16'd255) & ~error & ~swap_pending;
               state       <= WRITE_FINISH;
             end
           end

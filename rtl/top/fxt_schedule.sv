@@ -125,8 +125,6 @@ module fxt_schedule (
         active_table <= ~active_table;
         active_valid <= 1'b1;
         swap_pending <= 1'b0;
-      end else if (table_write_taken) begin
-        swap_pending <= 1'b0;
       end else if (swap_request & standby_complete) begin
         swap_pending <= 1'b1;
       end

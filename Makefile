@@ -1,0 +1,72 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets of Gimli-FXT
+# -----------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+
+include flow/flow.mk
+
+.PHONY: test pytest bench bench-top bench-member mutants early early-member early-top floorplan-check
+.PHONY: model cases signoff clean
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# Everything that CI runs, in order of cost
+test: pytest bench member-place floorplan-check early
+
+pytest:
+	$(PYTHON) -m pytest -q tests
+
+bench: bench-top bench-member
+
+bench-top:
+	$(SIGNOFF) run signoff/gimli_fxt.toml --only lock,design,bench --out build/signoff/ci-top-bench
+
+bench-member:
+	$(SIGNOFF) run signoff/fxt_member.toml --only lock,design,bench --out build/signoff/ci-member-bench
+
+mutants:
+	$(SIGNOFF) run signoff/gimli_fxt.toml --only mutants --out build/signoff/ci-top-mutants
+
+floorplan-check: member-place
+	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py \
+	  --odb $(MEMBER_RESULTS)/3_place.odb --config flow/fxt_member/config.mk --level fxt_member \
+	  --synth-stat $(FXT_WORK)/reports/asap7/fxt_member/base/synth_stat.txt
+
+floorplan-check-top: top-place
+	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py \
+	  --odb $(TOP_RESULTS)/3_place.odb --config flow/gimli_fxt/config.mk --level gimli_fxt \
+	  --synth-stat $(FXT_WORK)/reports/asap7/gimli_fxt/base/synth_stat.txt
+
+early: early-member early-top
+
+early-member: member-place
+	$(SIGNOFF) run signoff/fxt_member.toml --early $(MEMBER_RESULTS)/3_place.odb
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/gimli_fxt.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# =============================================================================
+# Reference model
+# =============================================================================
+
+model:
+	$(PYTHON) model/figures.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# =============================================================================
+# Sign-off of every level
+# =============================================================================
+
+signoff: member-place top-place
+	$(SIGNOFF) run signoff/fxt_member.toml
+	$(SIGNOFF) run signoff/gimli_fxt.toml
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,162 @@
+# -----------------------------------------------------------------------------
+# common.tcl  gimli_fxt clocks, port budgets and exceptions
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+if {$fxt_mode eq "shift"} {
+  set core_period 10000
+  set rx_period   10000
+} else {
+  set core_period 1000
+  set rx_period   1279.8
+}
+
+set rx_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+foreach clock $rx_clocks {
+  create_clock -name $clock -period $rx_period [get_ports $clock]
+}
+
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 40 [get_clocks $rx_clocks]
+set_clock_uncertainty -hold  10 [get_clocks [concat core_clk $rx_clocks]]
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+if {$fxt_mode eq "func"} {
+  # Scan enable is low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+if {$fxt_mode eq "shift"} {
+  # Scan enable is high throughout shift
+  set_case_analysis 1 [get_ports scan_en]
+  # All raw resets are held inactive while the chains shift
+  set_case_analysis 1 [get_ports {core_rst_n rx_rst_n*}]
+}
+
+# =============================================================================
+# Environment
+# =============================================================================
+
+set_load 3 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The schedule RAM ships a typical view only, so it takes 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+source /opt/signoff/sdc.tcl
+
+set core_outside [at_mean_arrival core_clk]
+
+# =============================================================================
+# Member inputs (west edge, rx_clk0 to rx_clk3)
+# =============================================================================
+
+set member 0
+foreach clock $rx_clocks {
+  set outside($clock) [at_mean_arrival $clock]
+  set member_inputs [get_ports "rx_valid$member rx_data$member\[*\]"]
+  set_input_delay {*}$outside($clock) -max 500 $member_inputs
+  set_input_delay {*}$outside($clock) -min 0   $member_inputs
+  set_input_delay {*}$outside($clock) 0 [get_ports rx_rst_n$member]
+  incr member
+}
+
+# =============================================================================
+# Line output, pull and count words (east edge, core_clk)
+# =============================================================================
+
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+
+set_input_delay {*}$core_outside -max 450 [get_ports line_pull]
+set_input_delay {*}$core_outside -min 0   [get_ports line_pull]
+
+set line_outputs [get_ports {line_valid line_data[*] line_tag[*] line_count_*}]
+set_output_delay {*}$core_outside -max 450 $line_outputs
+set_output_delay {*}$core_outside -min 0   $line_outputs
+
+# =============================================================================
+# Configuration stream (north edge, core_clk)
+# =============================================================================
+
+set config_inputs [get_ports {cfg_in_valid cfg_in_data[*] cfg_in_last cfg_out_ready}]
+set_input_delay {*}$core_outside -max 500 $config_inputs
+set_input_delay {*}$core_outside -min 0   $config_inputs
+
+set config_outputs [get_ports {cfg_in_ready cfg_out_valid cfg_out_data[*] cfg_out_last}]
+set_output_delay {*}$core_outside -max 500 $config_outputs
+set_output_delay {*}$core_outside -min 0   $config_outputs
+
+# =============================================================================
+# Scan (south edge)
+# =============================================================================
+
+# The top's own chains come first and run on core_clk. Each member then has
+# eight ports, timed against its recovered clock and core_clk because its
+# stitch order decides which chain runs on which clock.
+set member_chains 8
+set top_chains [expr {[llength [get_ports {scan_in[*]}]] - 4 * $member_chains}]
+
+for {set chain 0} {$chain < $top_chains} {incr chain} {
+  set_input_delay  {*}$core_outside -max 300 [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$core_outside -min 0   [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$core_outside -max 300 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$core_outside -min 0   [get_ports "scan_out\[$chain\]"]
+}
+
+set member 0
+foreach clock $rx_clocks {
+  set first [expr {$top_chains + $member * $member_chains}]
+  set scan_inputs  {}
+  set scan_outputs {}
+  for {set chain $first} {$chain < $first + $member_chains} {incr chain} {
+    lappend scan_inputs  {*}[get_ports "scan_in\[$chain\]"]
+    lappend scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+  }
+  set_input_delay  {*}$core_outside     -max 300 $scan_inputs
+  set_input_delay  {*}$core_outside     -min 0   $scan_inputs
+  set_input_delay  {*}$outside($clock) -max 300 $scan_inputs  -add_delay
+  set_input_delay  {*}$outside($clock) -min 0   $scan_inputs  -add_delay
+  set_output_delay {*}$core_outside     -max 300 $scan_outputs
+  set_output_delay {*}$core_outside     -min 0   $scan_outputs
+  set_output_delay {*}$outside($clock) -max 300 $scan_outputs -add_delay
+  set_output_delay {*}$outside($clock) -min 0   $scan_outputs -add_delay
+  incr member
+}
+
+# scan_en changes only between shift and capture, so the flow gives it the
+# whole cycle. The members' recovered-clock registers see it as a bounded crossing.
+if {$fxt_mode eq "flow"} {
+  set_input_delay {*}$core_outside 0 [get_ports scan_en]
+}
+
+# =============================================================================
+# Clock crossings and raw resets
+# =============================================================================
+
+set crossing_bound [expr {min($core_period, $rx_period)}]
+
+# Commit and snapshot toggles enter the members' synchronizers, and the slot maps, repetitions and read pointers are held or Gray coded
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $rx_clocks]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $rx_clocks]
+
+# Acknowledge toggles, status levels and Gray counts enter two-flop synchronizers, and snapshots are captured only once acknowledged
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $rx_clocks] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks $rx_clocks] -to [get_clocks core_clk]
+
+# Raw resets assert asynchronously at the reset synchronizers, which release them on their own clock
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n*}]
+set_false_path -hold -from [get_ports {core_rst_n rx_rst_n*}]

@@ -1,0 +1,107 @@
+# -----------------------------------------------------------------------------
+# flow.mk  Make targets for both levels through placement
+# -----------------------------------------------------------------------------
+
+FXT_FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+FXT_ROOT    ?= $(abspath $(dir $(FXT_FLOW_MK))/..)
+FLOW_HOME   ?= /opt/orfs/flow
+FXT_WORK    ?= $(FXT_ROOT)/build/flow
+NUM_CORES   ?= 4
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. DFFHQx4 has no scan twin, and ICG cells must stay usable.
+FXT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) \
+         FXT_ROOT=$(FXT_ROOT) WORK_HOME=$(FXT_WORK) NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS='$(FXT_DONT_USE)'
+
+MEMBER  = $(ORFS) DESIGN_CONFIG=$(FXT_ROOT)/flow/fxt_member/config.mk
+TOP     = $(ORFS) DESIGN_CONFIG=$(FXT_ROOT)/flow/gimli_fxt/config.mk
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+STD_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# KLayout draws the picture from a DEF, without a display
+IMAGE = QT_QPA_PLATFORM=offscreen klayout -z -r $(FXT_ROOT)/flow/image.py
+
+MEMBER_RESULTS = $(FXT_WORK)/results/asap7/fxt_member/base
+MEMBER_REPORTS = $(FXT_WORK)/reports/asap7/fxt_member/base
+TOP_RESULTS    = $(FXT_WORK)/results/asap7/gimli_fxt/base
+TOP_REPORTS    = $(FXT_WORK)/reports/asap7/gimli_fxt/base
+VIEWS          = $(FXT_WORK)/abstract
+
+.PHONY: member-synth member-floorplan member-place member-abstract member-image
+.PHONY: top-synth top-floorplan top-place top-image
+
+# =============================================================================
+# Partition
+# =============================================================================
+
+member-synth:
+	$(MEMBER) synth
+
+$(FXT_WORK)/outline/fxt_member.mk: $(MEMBER_REPORTS)/synth_stat.txt
+	mkdir -p $(dir $@)
+	python3 $(FXT_ROOT)/flow/outline.py member --stat $< --out $@
+
+member-floorplan: member-synth
+	$(MAKE) -f $(FXT_FLOW_MK) $(FXT_WORK)/outline/fxt_member.mk
+	$(MEMBER) floorplan
+
+member-place: member-floorplan
+	$(MEMBER) place
+	$(MAKE) -f $(FXT_FLOW_MK) $(MEMBER_REPORTS)/fxt_placed.txt
+
+$(MEMBER_RESULTS)/3_place.odb:
+	$(MAKE) -f $(FXT_FLOW_MK) member-place
+
+$(MEMBER_REPORTS)/fxt_placed.txt: $(MEMBER_RESULTS)/3_place.odb
+	$(MEMBER) FXT_ODB=$< RUN_LOG_NAME_STEM=fxt_placed run RUN_SCRIPT=$(FXT_ROOT)/flow/report_placed.tcl
+
+# Each timing view is written in a session of its own, because with both
+# corners loaded the fast view takes the slow corner's clock to output.
+member-abstract: member-place
+	$(MAKE) -f $(FXT_FLOW_MK) $(VIEWS)/fxt_member.lef
+
+$(VIEWS)/fxt_member.lef: $(MEMBER_RESULTS)/3_place.odb
+	mkdir -p $(VIEWS)
+	$(MEMBER) FXT_ODB=$< FXT_VIEWS=$(VIEWS) FXT_CORNER=fast \
+	  RUN_LOG_NAME_STEM=fxt_abstract_fast run RUN_SCRIPT=$(FXT_ROOT)/flow/abstract.tcl
+	$(MEMBER) FXT_ODB=$< FXT_VIEWS=$(VIEWS) FXT_CORNER=slow \
+	  RUN_LOG_NAME_STEM=fxt_abstract_slow run RUN_SCRIPT=$(FXT_ROOT)/flow/abstract.tcl
+
+member-image: $(MEMBER_RESULTS)/3_place.odb
+	FXT_ODB=$< FXT_DEF=$(FXT_WORK)/fxt_member_placed.def openroad -no_splash -exit $(FXT_ROOT)/flow/image.tcl
+	FXT_DEF=$(FXT_WORK)/fxt_member_placed.def FXT_IMAGE=$(FXT_WORK)/fxt_member_placed.png \
+	  FXT_LEFS="$(STD_LEFS) $(KIT_LEF)/fakeregfile_64x64.lef" $(IMAGE)
+
+# =============================================================================
+# Top
+# =============================================================================
+
+top-synth: $(VIEWS)/fxt_member.lef
+	$(TOP) synth
+
+$(FXT_WORK)/outline/gimli_fxt.mk: $(TOP_REPORTS)/synth_stat.txt $(VIEWS)/fxt_member.lef
+	mkdir -p $(dir $@)
+	python3 $(FXT_ROOT)/flow/outline.py top --stat $< --member $(VIEWS)/fxt_member.lef --out $@
+
+top-floorplan: top-synth
+	$(MAKE) -f $(FXT_FLOW_MK) $(FXT_WORK)/outline/gimli_fxt.mk
+	$(TOP) floorplan
+
+top-place: top-floorplan
+	$(TOP) place
+	$(MAKE) -f $(FXT_FLOW_MK) $(TOP_REPORTS)/fxt_placed.txt
+
+$(TOP_RESULTS)/3_place.odb:
+	$(MAKE) -f $(FXT_FLOW_MK) top-place
+
+$(TOP_REPORTS)/fxt_placed.txt: $(TOP_RESULTS)/3_place.odb
+	$(TOP) FXT_ODB=$< RUN_LOG_NAME_STEM=fxt_placed run RUN_SCRIPT=$(FXT_ROOT)/flow/report_placed.tcl
+
+top-image: $(TOP_RESULTS)/3_place.odb
+	FXT_ODB=$< FXT_DEF=$(FXT_WORK)/gimli_fxt_placed.def openroad -no_splash -exit $(FXT_ROOT)/flow/image.tcl
+	FXT_DEF=$(FXT_WORK)/gimli_fxt_placed.def FXT_IMAGE=$(FXT_WORK)/gimli_fxt_placed.png \
+	  FXT_LEFS="$(STD_LEFS) $(KIT_LEF)/fakeram7_256x32.lef $(VIEWS)/fxt_member.lef" $(IMAGE)
