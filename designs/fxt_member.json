@@ -65,9 +65,7 @@
       "tb/gimli_fxt_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_member0",

@@ -68,6 +68,8 @@ $(VIEWS)/fxt_member.lef: $(MEMBER_RESULTS)/3_place.odb
 	mkdir -p $(VIEWS)
 	$(MEMBER) FXT_ODB=$< FXT_VIEWS=$(VIEWS) FXT_CORNER=fast \
 	  RUN_LOG_NAME_STEM=fxt_abstract_fast run RUN_SCRIPT=$(FXT_ROOT)/flow/abstract.tcl
+	$(MEMBER) FXT_ODB=$< FXT_VIEWS=$(VIEWS) FXT_CORNER=typical \
+	  RUN_LOG_NAME_STEM=fxt_abstract_typical run RUN_SCRIPT=$(FXT_ROOT)/flow/abstract.tcl
 	$(MEMBER) FXT_ODB=$< FXT_VIEWS=$(VIEWS) FXT_CORNER=slow \
 	  RUN_LOG_NAME_STEM=fxt_abstract_slow run RUN_SCRIPT=$(FXT_ROOT)/flow/abstract.tcl
 

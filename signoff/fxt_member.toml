@@ -42,3 +42,36 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+# The partition's budgets follow from the top's and from the channel wiring,
+# as the partition constraints derive them.
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name     = ["rx_data*", "rx_valid"]
+input_ns = [0.0, 0.54]
+
+[[timing.port]]
+name     = ["rd_run", "rd_req", "cfg_*", "cnt_req"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["rd_present", "rd_data*", "rd_tag*"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name      = ["sts_*", "cfg_ack", "cnt_ack", "cnt_data*"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]

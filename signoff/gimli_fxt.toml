@@ -30,7 +30,7 @@ sdc  = ["constraints/gimli_fxt/shift.sdc"]
 name = "fxt_member"
 lef  = "build/flow/abstract/fxt_member.lef"
 gds  = "build/flow/results/asap7/fxt_member/base/6_final.gds"
-lib  = { slow = "build/flow/abstract/fxt_member_slow.lib", fast = "build/flow/abstract/fxt_member_fast.lib" }
+lib  = { slow = "build/flow/abstract/fxt_member_slow.lib", typical = "build/flow/abstract/fxt_member_typical.lib", fast = "build/flow/abstract/fxt_member_fast.lib" }
 
 [[macro]]
 name  = "fakeram7_256x32"
