@@ -307,9 +307,9 @@ of the top's ungated logic hang from the root. Each gate is an
 
 Each gate enable comes from a register placed beside the gate on the top's
 leaf clock. The enable therefore launches at full leaf insertion delay into a
-gate that is clocked early on the trunk. This offset and that of the port
-registers (section 5.3) are the intentional offsets between regions. Both are
-timed with the offset at both corners, with no exception. The trunk plan (tap and gate sites and planned latency per region)
+gate that is clocked early on the trunk. This is the one intentional offset
+between regions, and it is timed with the offset at both corners, with no
+exception. The trunk plan (tap and gate sites and planned latency per region)
 is committed as a file before clock tree synthesis, and the routed result is
 reported against it for each region at both corners.
 
@@ -327,7 +327,6 @@ Region                          Sinks (estimate)         SS          FF         
 Trunk to regional gate pins     5 gates                  180 ps      110 ps
 Partition core leaves           1,000 flops, 9 macros    430 ps      240 ps      600 ps
 Top core leaves                 4,500 flops, 2 macros    430 ps      240 ps      600 ps
-Top port registers              1,350 flops              300 ps      170 ps      600 ps
 Partition recovered-clock tree  4,500 flops, 9 macros    280 ps      150 ps      350 ps
 ==============================  =======================  ==========  ==========  ========
 
@@ -338,24 +337,22 @@ leaf trees scale differently between corners.
 5.3  Port registers
 -------------------
 
-The output budgets leave little room for clock insertion. A line output must
-be at its pin 1000 - 450 - 30 = 520 ps after the edge at ``core_clk``, and a
-configuration output 1000 - 500 - 30 = 470 ps after it. With the leaf latency
-of 430 ps this leaves 90 ps and 40 ps for clock-to-output, the port buffer and
-the wire, which is not enough. The registers that drive ``line_*``,
-``cfg_out_*`` and ``cfg_in_ready``, and those that capture ``line_pull`` and
-``cfg_in_*``, are therefore planned on short taps of the trunk at 300 ps (SS),
-which leaves 220 ps and 170 ps. This is an intentional offset of 130 ps
-against the top leaves. Paths from the top leaves into these registers lose
-130 ps of setup and paths out of them gain 130 ps, and both windows are
-checked at SS and FF with the offset that each corner delivers.
+Port budgets are counted from the mean clock arrival at the registers of each
+level, because the chip balances its own tree to the block's clock pins and
+sees the block's ports relative to that arrival. A line output must
+therefore reach its pin 1000 - 450 - 30 = 520 ps after the mean arrival, and a
+configuration output 1000 - 500 - 30 = 470 ps after it. Clock-to-output (about
+50 ps at SS), the port buffer and up to 60 um of wire take under 150 ps of
+this. The port registers are balanced with the other top leaves, so no offset
+is planned for them, and the sign-off holds them within 30 ps of the mean
+arrival at every corner.
 
-The member inputs have a minimum input delay of 0. Their hold check at the
-input register therefore needs the input path to be longer than the
-register's recovered-clock insertion (280 ps planned at SS) plus hold time and
-uncertainty. This is a plan risk on 2,124 input bits, and the hold buffering
-it needs is counted against the top's and the partition's cell plans once the
-first placement measures it.
+The member inputs have a minimum input delay of 0 against the mean arrival at
+the partition's input registers. Their hold margin is the port buffer and wire
+delay less the register's hold time, the 10 ps of hold uncertainty and the
+spread of the recovered-clock leaves around their mean. At the first placement
+of both levels, with ideal clocks, the partition's worst rx_clk hold slack was
++29 ps before any hold repair (run record "Both levels placed").
 
 5.4  Skew budgets
 -----------------

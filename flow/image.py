@@ -24,7 +24,7 @@ view.add_missing_layers()
 view.max_hier()
 view.zoom_fit()
 
-width = 900
+width = 640
 box = view.cellview(0).layout().top_cell().bbox()
 height = max(200, int(width * box.height() / box.width()))
 view.save_image(os.environ["FXT_IMAGE"], width, height)

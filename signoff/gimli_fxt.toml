@@ -52,3 +52,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# =============================================================================
+# Port budgets the specification leaves to the project
+# =============================================================================
+
+# Shift mode keeps the functional budgets, and the scan ports get 300 ps of
+# the 10 ns shift cycle on both sides.
+
+[[timing.port]]
+name     = ["rx_data*", "rx_valid*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["line_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
