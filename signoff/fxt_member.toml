@@ -6,7 +6,7 @@ include = "signoff/fxt_member.limits.toml"
 design  = "designs/fxt_member.json"
 
 [files]
-synth = "build/flow/results/asap7/fxt_member/base/1_synth.v"
+synth = "build/flow/results/asap7/fxt_member/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/fxt_member/base/6_final.odb"
 gds   = "build/flow/results/asap7/fxt_member/base/6_final.gds"
 

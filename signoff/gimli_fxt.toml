@@ -6,7 +6,7 @@ include = "signoff/gimli_fxt.limits.toml"
 design  = "designs/gimli_fxt.json"
 
 [files]
-synth = "build/flow/results/asap7/gimli_fxt/base/1_synth.v"
+synth = "build/flow/results/asap7/gimli_fxt/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/gimli_fxt/base/6_final.odb"
 gds   = "build/flow/results/asap7/gimli_fxt/base/6_final.gds"
 

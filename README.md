@@ -1,0 +1,98 @@
+# Gimli-FXT
+
+Gimli-FXT is the FlexE group transport block of a packet-optical line card, in
+ASAP7 at a 1.0 GHz core clock. It takes four 400GBASE-R FlexE members, each on
+its own 781.25 MHz recovered clock, drops the blocks of calendar slots
+provisioned as unavailable, and merges the survivors onto one 16-block line
+word for each framer pull, with count words that let the far end restore each
+member's rate and calendar phase. The top level `gimli_fxt` holds four copies
+of the hardened member partition `fxt_member`, two schedule RAMs and the
+configuration engine. Each partition holds nine register-file macros as its
+elastic buffer.
+
+![Placed top level](runs/gimli_fxt_placed.png)
+
+The picture shows the placed top level (run r02): the four partitions on the
+west, with their register files at their east ends, and the top strip on the
+east with the two schedule RAMs at mid-east.
+
+## Status
+
+The design is at its trial netlist: full RTL of both levels, a testbench that
+passes all nine runs, constraints for both modes, and both levels placed on
+their designed floorplans. It is **not signed off**. Clock trees, routing,
+GDS and the full sign-off run are the next work, and every sign-off item that
+is not yet met is listed in `signoff/pending`.
+
+## Targets and results
+
+The next table sets the specification's targets against the measured
+figures. Placed figures are from run r02 (`runs/r02_both_levels_placed.rst`)
+and bench figures from the sign-off bench check, both on commit COMMIT.
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Line throughput | at least 12.5 Gblocks/s | 12.698 Gblocks/s | bench, workload run |
+| Pull-to-data latency | at most 11 cycles | 8 cycles | bench, workload run |
+| `core_clk` setup, placed (SS, ideal clocks) | within 5% of 1.0 ns | +22.0 ps partition, +62.9 ps top | r02 |
+| `rx_clk` setup, placed (SS, ideal clocks) | within 5% of 1.2798 ns | +366.8 ps partition, +472.8 ps top (worst) | r02 |
+| Hold, placed (ideal clocks) | met at SS and FF | -7.3 ps partition, -6.3 ps top, before repair | r02 |
+| Partition cells at synthesis | planned 25,000 | 27,712 (25,869 logic without buffers and ties) | r02 |
+| Top cells at synthesis | planned 15,000 | 22,696 (20,825 without buffers and ties) | r02 |
+| Partition outline | 2.3 : 1 at 54% | 178.200 x 77.490 um, 54.0% projected, 50.0% placed | r02 |
+| Die outline | 1.4 : 1 | 250.344 x 350.460 um | r02 |
+| Channels | at most 12 um | 9.87 to 10.06 um | r02 |
+| Routing layers | M1-M6 partition, M1-M7 top | set in the flow, checked at placement | r02 |
+| SLVT share | at most 32% of instances | 5.4% partition, 4.2% top, placed | r02 |
+| Scan chains | at most 1,000 flops, one domain | 8 a partition (<= 916), 6 in the top (<= 927) | r02 |
+| `core_clk` insertion and skew | 600 ps, 100 ps, gates within 30 ps | not measured: no clock tree yet | |
+| `rx_clk` insertion and skew | 350 ps, 80 ps | not measured: no clock tree yet | |
+| Static IR drop | 1% partition, 2% top | not measured: not routed yet | |
+| DRC, LVS, antennas | clean | not run: not routed yet | |
+
+The overhead trackers are built with `TRACKERS` = 4, the value nearest the
+planned 25,000 cells. Two time-shared trackers save only about 5% of the
+tracker area.
+
+## Open items
+
+- The mutation check cannot start yet: the bench fails on the RTL as Yosys
+  reads it (record r03). Until that is mended, mutants are not run in CI.
+- Clock trees, the trunk plan, routing, GDS, parasitics and the whole
+  sign-off of both levels, with flat timing and the per-region clock table.
+- Hold at the fast corner and in shift mode, measured only after the trees.
+- The four-state (Icarus) simulation after reset and the scan shift
+  simulation through every chain are not written yet.
+
+## Using the repository
+
+The test command, which CI runs through `.ci/run`:
+
+    make test
+
+It runs the model's tests, the sign-off checks `lock`, `design` and `bench` of
+both levels, the partition's flow through placement with the placed-design
+check, and the early sign-off of both levels. Other targets: `make
+member-place`, `make top-place` (both levels through placement, with the
+partition abstract), `make model` (the reference model's figures) and `make
+signoff` (every level, once routing exists).
+
+Tools: the installed `signoff` command (the project's sign-off), OpenROAD
+and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
+Verilator 5, Icarus Verilog, KLayout and Python 3 with pytest. Build results
+go to `build/`.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | RTL: `common/` wrappers, `member/` the partition, `top/` the top level, `models/` own models of the two kit macros |
+| `tb/` | Self-checking testbench and the clock-gate cell model |
+| `model/` | Python reference model; `tests/cases/` holds the cases it writes |
+| `constraints/` | SDC by level and mode (`func`, `shift`, and `flow` with `scan_en` free) |
+| `flow/` | ORFS configuration, floorplan, macro, pin, power-grid and scan scripts |
+| `signoff/` | Sign-off configuration and locked limits of both levels |
+| `designs/` | The sign-off's design description of each level |
+| `doc/` | Specification, interface, integration notes and the plan review |
+| `runs/` | Run records and layout pictures |
+| `scripts/` | The placed-design check against the floorplan and scan targets |
