@@ -3,11 +3,12 @@ Gimli-FXT integration notes
 ==================================
 
 Gimli-FXT is delivered as one hard block, ``gimli_fxt``, with four placed
-copies of the hardened member partition ``fxt_member`` inside it. The block
-is 240 x 336 um in ASAP7 and uses routing layers M1 to M7. The member PHYs
-abut its west edge, the framer and the count word consumer sit to the east,
-and the control fabric reaches it on the north edge. Port formats, register
-map and reset behaviour are given in the Gimli-FXT interface specification.
+copies of the hardened member partition ``fxt_member`` inside it. The block is
+250.344 x 350.460 um in ASAP7 and uses routing layers M1 to M7. The member
+PHYs abut its west edge, the framer and the count word consumer sit to the
+east, and the control fabric reaches it on the north edge. Port formats,
+register map and reset behaviour are given in the Gimli-FXT interface
+specification.
 
 
 1  Clocks and resets
@@ -50,9 +51,10 @@ Ports                               Clock        Period    External     Internal
 ``cfg_out_*``, ``cfg_in_ready``     core_clk     1000 ps   500 ps out   470 ps
 ==================================  ===========  ========  ===========  ===========
 
-The minimum external delay is 0 on every input. No port reaches another
-port through logic inside the block. The registers of the east and north ports run on an early tap of the
-core clock tree, as stated in the Gimli-FXT specification, section 5.3.
+The minimum external delay is 0 on every input. No port reaches another port
+through logic inside the block. The budgets count from the mean clock arrival
+at the block's registers, and the port registers are balanced with the other
+leaves of the top, as stated in the Gimli-FXT specification, section 5.3.
 
 
 3  Power
@@ -75,17 +77,19 @@ The scan ports are given in the next table.
 Port            Width  Dir  Use
 ==============  =====  ===  ========================================================
 ``scan_en``     1      in   Shift enable, also the test enable of every clock gate
-``scan_in``     33     in   Chain inputs, [4:0] top, [7m+11:7m+5] partition m
-``scan_out``    33     out  Chain outputs, same order
+``scan_in``     38     in   Chain inputs, [5:0] top, [8m+13:8m+6] partition m
+``scan_out``    38     out  Chain outputs, same order
 ==============  =====  ===  ========================================================
 
-Each chain stays within one clock domain and holds at most 1,000 flops. In
-scan shift all clocks run at 100 MHz, ``scan_en`` is held at 1 and both resets
-are held inactive. In functional mode ``scan_en`` must be held at 0. The
-scan flops are SDFH cells with an inverting output, so a chain can deliver
-its data inverted, as the scan definition of the netlist states. The
-asynchronous-reset flops of the reset synchronizers are
-not scanned.
+The top has six chains of its own on ``core_clk``. Each partition has eight,
+of which the lowest seven run on ``rx_clk<m>`` and the highest on the
+partition's regional ``core_clk``. Each chain stays within one clock domain
+and holds at most 1,000 flops (927 at most in the built design). In scan shift
+all clocks run at 100 MHz, ``scan_en`` is held at 1 and both resets are held
+inactive. In functional mode ``scan_en`` must be held at 0. The scan flops are
+SDFH cells with an inverting output, so a chain can deliver its data inverted,
+as the scan definition of the netlist states. The asynchronous-reset flops of
+the reset synchronizers are not scanned.
 
 
 5  Hand-off views

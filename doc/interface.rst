@@ -50,15 +50,16 @@ Port                   Dir   Width  Clock         Function
 ``cfg_out_data``       out   32     core_clk      Response word
 ``cfg_out_last``       out   1      core_clk      Last word of a response
 ``scan_en``            in    1                    Scan shift enable
-``scan_in``            in    33                   Scan chain inputs
-``scan_out``           out   33                   Scan chain outputs
+``scan_in``            in    38                   Scan chain inputs
+``scan_out``           out   38                   Scan chain outputs
 =====================  ====  =====  ============  ==========================================
 
 The member inputs have no back-pressure. A word on the configuration streams
 moves in each cycle in which its valid and ready are both high. Scan bits
-[4:0] are the chains of the top level and bits [7m+11:7m+5] are the seven
-chains of partition ``m``. The chains are stitched by the flow, and in
-functional mode ``scan_en`` must be held low.
+[5:0] are the six chains of the top level and bits [8m+13:8m+6] are the eight
+chains of partition ``m``, in the order of its own scan ports (section 9.1).
+The chains are stitched by the flow, and in functional mode ``scan_en`` must
+be held low.
 
 
 2  Member input
@@ -123,20 +124,31 @@ Payload bits [63:48] of overhead block 2 carry a CRC-16 over the payloads of
 overhead blocks 0, 1 and 2, with the CRC field taken as zeros. The polynomial
 is x^16 + x^12 + x^5 + 1 with an initial value of 0xFFFF, and the bits are
 fed in the order block 0 bit 0, block 0 bit 1, up to block 2 bit 63, with no
-reflection and no final inversion. A mismatch adds one to the instance's
-8-bit CRC error count, which wraps. The CRC has no effect on forwarding.
+reflection and no final inversion. The CRC field holds the 16-bit result
+with its least significant bit at payload bit 48. The CRC is checked only
+when the lane pair is in overhead lock at overhead block 2 (section 2.4). A
+mismatch adds one to the instance's 8-bit CRC error count, which wraps from
+255 to 0. The CRC has no effect on forwarding.
 
 2.4  Overhead and multiframe lock
 ---------------------------------
 
 Each lane pair searches for the marker on its own. A marker seen while
 searching sets the calendar position (overhead index 0), and a second marker
-exactly ``8 * L`` blocks later gives overhead lock. In lock, each marker at
-its expected position refreshes the instance number and C. A missing marker
-counts one miss, and three consecutive misses return the pair to searching.
-Blocks of the pair are kept from the marker that completes lock, which is
-included. Blocks are dropped from the block at which the third miss is
-counted.
+exactly ``8 * L`` blocks later gives overhead lock. If that block is not a
+marker, the pair searches again. Once a marker has been found, markers at
+other positions are ignored.
+
+Lock applies per block. The marker that completes lock is the first block of
+the pair in lock, and every later block is in lock until the third
+consecutive missing marker. In lock, a block at the expected marker position
+that is not a marker counts one miss. It is still treated as overhead block 0
+of its overhead frame, and it enters the CRC of that frame, so a marker
+damaged in its payload counts a CRC error as well as a miss. The block of the
+third consecutive miss is out of lock, and the pair searches again from the
+next block. The instance number and C are taken only from a marker at its
+expected position, the one that completes lock included, and they keep their
+values through missed markers.
 
 Multiframe lock is status only. In overhead lock it is gained when OMF
 changes value and changes again exactly 16 overhead frames later. It is lost
@@ -222,13 +234,18 @@ leaves reset.
 
 The read side runs on the member's regional core clock and has two states,
 FLUSH and RUN. In FLUSH each request gets an empty word. While ``rd_run``
-(section 6.2) or the synchronized ready level is low, the read pointer follows
-the synchronized write pointer, so the buffer is discarded. When both are
-high the pointer stops, and the read side enters RUN once the fill reaches
-the start level. In RUN each request reads one word when the fill is at least
-one word, and otherwise it returns an empty word and adds one to the
-empty-read count. The read side returns to FLUSH when ``rd_run`` falls and
-when it is reset. Requests answered in FLUSH are not counted as empty reads.
+(section 6.2) is low or the read side is in reset, the buffer is discarded.
+The read pointer then steps one word per cycle towards the synchronized write
+pointer, so that the Gray pointer seen by the write side changes one bit at a
+time, and the buffer ends up empty. While the synchronized ready level is low,
+the write side has restarted from 0, and the read pointer is set straight to
+the synchronized write pointer. When ``rd_run`` and the ready level are high
+and the reset has ended, the pointer stops, and the read side enters RUN once
+the fill reaches the start level. In RUN each request reads one word when the
+fill is at least one word, and otherwise it returns an empty word and adds one
+to the empty-read count. The read side returns to FLUSH when ``rd_run`` falls
+and when it is reset. Requests answered in FLUSH are not counted as empty
+reads.
 
 The fill is the synchronized write pointer minus the read pointer, in words
 (0 to 64). The high-level alarm is raised while the read side is in RUN and
@@ -300,10 +317,9 @@ snapshot of its count N and its four position records, which the partition
 takes in ``rx_clk`` as one value. Snapshot ``k`` is the one requested at the
 boundary of frame ``k``. At the boundary of frame ``k + 1`` the top emits one
 count word per member for frame ``k - 1``, built from snapshots ``k - 1`` and
-``k``. The four count words are emitted on four consecutive cycles with
-``line_count_valid`` high, member 0 first, starting between 2 and 16 cycles
-after the cycle in which the boundary pull is high. Their fields are given in
-the next table.
+``k``. The four count words are emitted with ``line_count_valid`` high in
+cycles 4 to 7 after the cycle in which the boundary pull is high, member 0
+first. Their fields are given in the next table.
 
 ==========================  ======================================================
 Field                       Content
@@ -331,17 +347,18 @@ hold, and otherwise its data fields have no meaning:
 
 - snapshots ``k - 1`` and ``k`` were both requested at their frame boundary
   and captured before the next one,
-- the member's write side was ready, as seen by the top, throughout the time
-  from the request of snapshot ``k - 1`` to the capture of snapshot ``k``,
-- no core reset fell into that time,
-- the member was enabled throughout that time.
+- the member's write side was ready and its clock was not lost, as seen by
+  the top, throughout frame ``k - 1`` and the following frame ``k``, in
+  which snapshot ``k`` is taken,
+- no core reset fell into those two frames,
+- the member is enabled when the count word is formed.
 
 A new snapshot request is sent to a member only when its previous request has
 been acknowledged. At a boundary where the previous request is still
 outstanding no request is sent, and the count words that would use the
 missing snapshot are not good. After a core reset the first count words
-appear at the boundary of frame 1 and are not good, because snapshot
-``k - 1`` does not exist for them.
+appear at the first boundary pull, which starts frame 0, and they are not
+good, because the snapshot before them does not exist.
 
 
 6  Schedule tables and regional gates
@@ -397,6 +414,9 @@ each pull gets a line word with both halves empty, and no member is read.
 A member is read only while the line may use it:
 
 ``rd_run[m] = enabled[m] and active table valid and active mask names m and not lost[m]``
+
+No request is sent to a member whose ``rd_run`` is low, so the halves that
+its entries name are empty.
 
 6.3  Regional gates
 -------------------
@@ -488,9 +508,10 @@ Refused         2'b11       1       tag       0                              1
 
 ``cfg_out_last`` is high on the final word of each response. The response is
 sent after the last word of its packet is accepted and waits on
-``cfg_out_ready`` for as long as needed. The engine accepts no word of the
-next packet before the cycle after the last word of the response is
-accepted, so packets are handled one at a time and in order. A value written
+``cfg_out_ready`` for as long as needed. ``cfg_in_ready`` is low from the
+cycle after a packet's last word is accepted up to the cycle in which the
+last word of its response is accepted, and it rises in the next cycle.
+Packets are therefore handled one at a time and in order. A value written
 by a packet is in effect, and reads back, by the time its response is
 offered. Nothing the engine waits on depends on a recovered clock or on a
 gated region.
@@ -592,7 +613,8 @@ where bit ``40i + 20c + s`` is the register of instance ``i`` and calendar
 The shadow registers are copied to the partition as one unit, called a
 commit. The top keeps a held copy of each member's shadow registers and
 drives it on ``cfg_slot_map`` and ``cfg_reps``. A commit of member ``m``
-starts when the engine is idle (no packet partly accepted), the member's
+starts when no packet is open (from its first word accepted to its last word
+taken by the engine) and no register write is in flight, the member's
 commit toggles agree (``cfg_req`` equals the synchronized ``cfg_ack``), and
 either the shadow differs from the held copy or a forced commit is due. The
 held copy then takes the shadow and ``cfg_req`` toggles. The partition takes
@@ -660,9 +682,13 @@ Port                 Dir  Width  Clock           Function
 ``sts_alarm``        out  1      core_clk        High-level alarm
 ``sts_empty_count``  out  16     core_clk        Empty reads, running count, wraps
 ``scan_en``          in   1                      Scan shift enable
-``scan_in``          in   7                      Scan chain inputs
-``scan_out``         out  7                      Scan chain outputs
+``scan_in``          in   8                      Scan chain inputs
+``scan_out``         out  8                      Scan chain outputs
 ===================  ===  =====  ==============  ================================================
+
+Scan bits [6:0] are the seven ``rx_clk`` chains of the partition, of at most
+916 flops each, and bit 7 is its ``core_clk`` chain of 637 flops. The top's
+own six chains hold at most 927 flops each.
 
 9.2  Read port
 --------------
@@ -743,7 +769,7 @@ Port                     Effect of a core reset alone
 ``line_pull``            Ignored. Pulls in the pipeline are lost.
 ``line_valid``, data     ``line_valid`` is low.
 ``line_count_*``         ``line_count_valid`` is low. Count words resume at the
-                         boundary of frame 1 as stated in section 5.4.
+                         first boundary pull as stated in section 5.4.
 ``rx_*<k>``              Accepted as usual. The rx sides keep running, and their
                          buffers are not read until the members are enabled
                          again.
@@ -755,8 +781,13 @@ Partition ports          Gates open, ``rd_req`` low, read sides in reset. A
                          trackers then search again.
 =======================  ==========================================================
 
-The gates stay open for 16 cycles after the core reset ends, and a gate that
-then closes keeps its partition's read side in the state its reset left.
+A core reset alone does not clear the read pointers. While a read side is in
+reset its pointer steps one word per cycle towards the synchronized write
+pointer, as in any discard (section 4.2), and it does not jump, because the
+write side stays ready. The gates stay open for 16 cycles after the core
+reset ends, and the read sides go on discarding while ``rd_run`` is low. A
+gate that then closes stops its read side where it is, and the discard
+resumes when the gate opens again.
 
 10.3  Member rx reset alone
 ---------------------------
@@ -781,9 +812,12 @@ Status                   Lock, counts, fill and ready read 0. Commit pending is 
                          until the forced commit that follows the ready level is
                          acknowledged. Member k is marked lost if the reset lasts
                          over about 32 core cycles.
-Partition                Accumulator, pointers, word count, position records and
-                         snapshot are cleared, the trackers search, and the working
-                         copy takes the reset values until the next commit.
+Partition                Accumulator, write pointer, word count, position records
+                         and snapshot are cleared, the trackers search, and the
+                         working copy takes the reset values until the next commit.
+                         While the synchronized ready level is low, the read pointer
+                         is set straight to the write pointer, so it follows it back
+                         to 0.
 =======================  ==========================================================
 
 10.4  Lost clock
@@ -850,8 +884,11 @@ are correct, and a testbench must accept either.
 | swap                               | when the word is read, so a read packet that spans the swap  |
 |                                    | can return entries of both tables. The order is free.        |
 +------------------------------------+--------------------------------------------------------------+
-| Configuration access to the        | No conflict, because they use different tables.              |
-| standby table and a pull           |                                                              |
+| Configuration access to the        | No conflict, because they use different tables. At the swap  |
+| standby table and a pull           | pull both fall on the table that becomes active, so the      |
+|                                    | access waits one cycle and then reaches the new standby      |
+|                                    | table. Only a read can meet the swap pull, because table     |
+|                                    | writes are refused while the swap is pending.                |
 +------------------------------------+--------------------------------------------------------------+
 | Snapshot request due while the     | No request is sent. The count words that need the missing    |
 | previous one is unacknowledged     | snapshot are not good (section 5.4).                         |

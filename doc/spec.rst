@@ -17,15 +17,17 @@ and placed four times (``u_member0`` to ``u_member3``). The ports, formats
 and registers are given in the Gimli-FXT interface specification, and this
 document does not repeat them.
 
-The levels are summarized in the next table. The cell counts are plan
-estimates, and the outline is fixed from measured areas at RTL freeze.
+The levels are summarized in the next table. The plan column holds the
+estimates made before the RTL. The measured column holds the cell counts of
+the first synthesis (run "Both levels placed"), with buffers and tie cells.
+Without them the top has 20,825 cells and the partition 25,869 logic cells.
 
-===========  ==============  ==================  ===========================  ======  =========
-Level        Module          Cells (estimate)    Macros                       Layers  IR share
-===========  ==============  ==================  ===========================  ======  =========
-Top          ``gimli_fxt``   15,000 of its own   2 x ``fakeram7_256x32``      M1-M7   2.0%
-Partition    ``fxt_member``  25,000 each         9 x ``fakeregfile_64x64``    M1-M6   1.0%
-===========  ==============  ==================  ===========================  ======  =========
+===========  ==============  ==================  ================  ===========================  ======  =========
+Level        Module          Cells, plan         Cells, measured   Macros                       Layers  IR share
+===========  ==============  ==================  ================  ===========================  ======  =========
+Top          ``gimli_fxt``   15,000 of its own   22,696            2 x ``fakeram7_256x32``      M1-M7   2.0%
+Partition    ``fxt_member``  25,000 each         27,712 each       9 x ``fakeregfile_64x64``    M1-M6   1.0%
+===========  ==============  ==================  ================  ===========================  ======  =========
 
 
 1  Function
@@ -47,10 +49,24 @@ The overhead trackers follow each instance: marker search and overhead lock,
 multiframe lock from the OMF bit, the CRC-16 of overhead blocks 0 to 2, the
 calendar in use by majority of the three C copies, and the calendar position
 (slot 0 to 19, repetition 0 to R - 1) of each block. The parameter
-``TRACKERS`` sets the number of trackers per partition. It is 4 in the plan
-and can be reduced to 2, in which case each tracker serves two lane pairs in
-turn. Throughput is the same for each value. A data delay holds the blocks
-until the tracker decision for their lane pair is ready.
+``TRACKERS`` sets the number of trackers per partition. It can be 2 to 4, and
+with fewer than 4 some trackers serve two lane pairs in turn. Throughput is
+the same for each value. The partition is built with 4, which gives the cell
+count nearest the 25,000-cell estimate. Two trackers save only about 5% of the
+tracker logic (5,992 generic cells against 6,347 for four) and add flops for
+the time sharing. A data delay holds the blocks until the tracker decision for
+their lane pair is ready.
+
+Lock is decided per block. A pair that has found a marker waits for the
+confirming marker one overhead frame later, and a miss there returns it to
+search. The confirming marker and every later block are in lock, up to the
+block of the third consecutive missed marker, which is not. The instance
+number and C are taken only from a marker at its expected place and are kept
+through missed markers. The search restarts only when a commit changes R.
+The CRC of an overhead frame is checked only if the pair is in lock at its
+overhead block 2. A marker missed in lock still enters the CRC as overhead
+block 0, so a marker damaged in its payload counts a CRC error as well as a
+miss.
 
 1.3  Slot filter
 ----------------
@@ -92,15 +108,24 @@ Empty reads are expected because reads are over-provisioned, and they are
 counted rather than raised as an alarm. Overflow and the high-level alarm
 are the error indications. Section 4 derives the depth and the thresholds.
 
+A core reset alone does not clear the read pointer. While the read side is
+in reset or ``rd_run`` is low, the pointer steps one word per cycle towards
+the synchronized write pointer, so that the Gray pointer seen by the write
+side changes one bit at a time, and the buffer ends up empty. The pointer
+jumps straight to the write pointer while the synchronized ready level is
+low, which means that the write side has restarted from 0. Because the read
+pointer has no reset value, it also jumps when the distance is over 64
+words, which is not a legal fill.
+
 1.6  Line merge and schedule
 ----------------------------
 
 Each pull reads one entry of the active schedule table. The entry names up to
 two members, one for each half of the line word, and the top sends a read
-request to each. The two answers are placed side by side with their tags.
-The merge decides whether a half is present from its own record of the
-requests it sent and from the word-present bit of the partition, and it never
-samples a partition whose gate is closed.
+request to each of them whose ``rd_run`` is high. The two answers are placed
+side by side with their tags. The merge decides whether a half is present
+from its own record of the requests it sent and from the word-present bit of
+the partition, and it never samples a partition whose gate is closed.
 
 The active and standby tables are two ``fakeram7_256x32`` macros. Software
 loads the standby table and requests a swap, which takes effect at the next
@@ -117,9 +142,9 @@ emits, one frame later, a count word with the number of blocks written in the
 previous frame and the four position records. Because each record is tied to
 a word number that also appears in the line tag, the far end can restore each
 member's rate and the calendar phase of each instance whatever the buffer
-fill. A count word is marked not good when its frame overlapped a reset of
-either domain, when the member was not enabled, or when a snapshot missed its
-frame.
+fill. A count word is marked not good when the member was not enabled, when
+a snapshot missed its frame, or when a reset of either domain or a lost clock
+overlapped its frame or the next one, in which its closing snapshot is taken.
 
 1.8  Configuration
 ------------------
@@ -175,11 +200,15 @@ asynchronous-reset flops followed by two ordinary flops, so synchronous logic
 sees the assertion only on a clock edge of its own region. All other logic
 uses the last flop as a synchronous reset, because the ASAP7 scan flops have
 no reset pin. The read side of each buffer has its own synchronizer for the
-member's rx reset and is in reset while either reset is active. A
-synchronous reset needs clock edges, so the write side raises a ready level
-once its reset has been clocked through, and the read side does not leave
-FLUSH before it sees that level. No port accepts a transfer while the logic
-behind it is in reset.
+member's rx reset and is in reset while either reset is active.
+
+A synchronous reset needs clock edges. Every clock gate is therefore held
+open during a core reset, and the regional gates stay open for the hold time
+given in the Gimli-FXT interface specification, section 6.3, so that the
+gated registers see their reset. For the same reason the write side raises a
+ready level once its reset has been clocked through, and the read side does
+not leave FLUSH before it sees that level. No port accepts a transfer while
+the logic behind it is in reset.
 
 2.4  Lost clocks
 ----------------
@@ -384,6 +413,33 @@ FF before the gate's own hold time. The window is checked at both corners with
 the offset that each corner delivers.
 
 
+5.6  Timing at first placement
+------------------------------
+
+Both levels were timed after their first placement at SS with ideal clocks,
+scan flops, clock gates, 5% OCV and the setup uncertainty of section 2.1.
+The worst setup slacks are given in the next table (measured, run "Both
+levels placed").
+
+=============  ============  ===========
+Level          Clock         Setup slack
+=============  ============  ===========
+Partition      ``core_clk``  +22.0 ps
+Partition      ``rx_clk``    +366.8 ps
+Top            ``core_clk``  +62.9 ps
+Top            ``rx_clk0``   +589.4 ps
+Top            ``rx_clk1``   +589.5 ps
+Top            ``rx_clk2``   +543.9 ps
+Top            ``rx_clk3``   +472.8 ps
+=============  ============  ===========
+
+The worst partition ``core_clk`` path starts at the ``cfg_start_level``
+port and ends at the read side's RUN flag. Before hold repair, and with ideal
+clocks, the worst hold slack on ``core_clk`` is about -7 ps at both levels.
+The clock trees, hold repair, routing and the FF corner were not part of
+that run.
+
+
 6  Floorplan
 ============
 
@@ -413,10 +469,30 @@ filter and packer in the west and middle, and the nine macros in the east part
 with their pin edges (M4, on one side of each macro) facing logic channels.
 The read side and the output registers sit at the east edge.
 
+The built outline is sized by the flow from the synthesized area, as given in
+the next table (measured, run "Both levels placed"). Scan growth is the area
+of an ``SDFHx1`` over a ``DFFHQNx1`` (0.0729 um2) for each flop, and 15% of
+the logic is added for the clock tree and repair.
+
+===================================================  ===============
+Item                                                 Area
+===================================================  ===============
+Synthesized area, 9 macros of 2,106.7 um2 included   5,984.6 um2
+Scan growth, 7,045 flops x 0.0729 um2                513.6 um2
+Clock tree and repair, 15% of 4,391.5 um2 of logic   658.7 um2
+Projected placed area                                7,156.9 um2
+Core at 54% utilization                              13,254 um2
+===================================================  ===============
+
+The built partition die is 178.200 x 77.490 um (2.30 : 1). Its core of 176.04
+x 75.33 um lies 1.08 um inside the die edge and is rounded to whole rows,
+which gives a projected utilization of 54.0%. The placed partition measures
+50.0%.
+
 6.2  Die
 --------
 
-The die dimensions are derived in the next table.
+The planned die dimensions are derived in the next table (plan estimate).
 
 ===================================================  ===============
 Item                                                 Size
@@ -432,35 +508,63 @@ Top strip                                            54 um
 Die width                                            240 um
 ===================================================  ===============
 
-The die is 240 x 336 um, which is 1 : 1.40. Partition k occupies x = 5 to
-176 um and y = 5 + 84k to 79 + 84k um. The channels are 10 um wide, within
+The planned die is 240 x 336 um, which is 1 : 1.40. Partition k occupies x = 5
+to 176 um and y = 5 + 84k to 79 + 84k um. The channels are 10 um wide, within
 the 12 um limit. The top strip runs from x = 186 to 240 um, with configuration
 at its north end, the schedule tables and pull register at mid-east and the
 merge in the middle. Its own cells and the two 351 um2 table macros take about
 3,900 um2 on the same rule, about 22% of the strip, which leaves room for the
 boundary wiring of 572 read bits per partition.
 
+The built die follows the same rule from the partition die, as given in the
+next table (measured, run "Both levels placed"). Positions are rounded up to
+the 0.054 um site grid across and to the 0.270 um rows up the die.
+
+===================================================  ===============
+Item                                                 Size
+===================================================  ===============
+Four partitions, 4 x 77.49 um                        309.96 um
+Three channels between partitions, 3 x 10 um         30 um
+South and north margins, 2 x 5 um                    10 um
+Die height, rounded up to the 0.54 um rail pitch     350.460 um
+Die width, die height / 1.40 on the site grid        250.344 um
+Partition x                                          5.022 um
+Top strip from x = 5 + 178.2 + 10 um                 193.212 um
+===================================================  ===============
+
+The built die is 250.344 x 350.460 um (1 : 1.40). The outline places the
+partitions at x = 5.022 um and y = 5.130, 92.610, 180.090 and 267.570 um.
+After the macro placer's snapping they sit at y = 5.184, 92.736, 180.096 and
+267.648 um, which leaves channels of 9.87 to 10.06 um. The top strip is
+57.1 um wide. The top's own synthesized area is 3,901.4 um2 without the
+partitions, and projected as for the partition it needs 8,977 um2 at 54%
+utilization, which is 46% of the strip's 19,523 um2 of core.
+
 6.3  Pins
 ---------
 
-The pin counts per edge are given in the next table. Pins on the west and
-east edges use the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch).
+The pin counts per edge are given in the next table, with the length over
+which each group is spread at the built outline. Pins on the east edges use
+the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch), and pins on the
+west edges use M4 alone. The north and south pins use M5 and M7 and sit over
+the top strip.
 
 ====================  ================================================  =====  ===========
-Edge                  Pins                                              Count  Length
+Edge                  Pins                                              Count  Spread over
 ====================  ================================================  =====  ===========
-Top west              Member k in quarter k from the south, 531 each    2,124  336 um
-Top east              Line, pull, count words, ``core_clk``, reset      1,278  336 um
-Top north             Configuration streams                             70     240 um
-Top south             Scan                                              67     240 um
-Partition west        ``rx_*``                                          531    74 um
-Partition east        ``core_*``, ``rd_*``, ``cnt_*``, ``cfg_*``,       964    74 um
+Top west              Member k beside partition k, 531 each             2,124  4 x 77.5 um
+Top east              Line, pull, count words, ``core_clk``, reset      1,278  350.5 um
+Top north             Configuration streams                             70     57.1 um
+Top south             Scan                                              77     57.1 um
+Partition west        ``rx_*``                                          531    77.5 um
+Partition east        ``core_*``, ``rd_*``, ``cnt_*``, ``cfg_*``,       966    77.5 um
                       ``sts_*``, ``scan_*``
 ====================  ================================================  =====  ===========
 
-The densest edge is the partition's east edge, with 964 pins on 74 um. Spread
-over M4 and M6 this is about 480 pins per layer, or one pin per 150 nm, which
-is three M4 tracks or two M6 tracks.
+The densest rows are the west edges, where 531 pins on M4 alone give one pin
+per 146 nm, about three M4 tracks. The partition's east edge has 966 pins on
+77.5 um, which over M4 and M6 is one pin per 160 nm on each layer, or three
+M4 tracks and two and a half M6 tracks.
 
 
 7  Power plan
@@ -492,21 +596,24 @@ here.
 
 Every functional register is a scan flop (``SDFH``, so the chains invert),
 except the asynchronous-reset flops of the reset synchronizers. Chains stay
-within one clock domain and hold at most 1,000 flops. The chain count is
-derived from the flop counts in the next table, which are plan estimates to
-be replaced by the first synthesis.
+within one clock domain and hold at most 1,000 flops. The chain counts follow
+from the flop counts of the first synthesis, which are given in the next
+table beside the plan estimates (measured, run "Both levels placed").
 
-=================  ===================  ==========  ==========================
-Domain             Flops (estimate)     Chains      Flops per chain
-=================  ===================  ==========  ==========================
-Partition rx_clk   4,500                5           900
-Partition core     1,000                2           500
-Top core           4,500                5           900
-=================  ===================  ==========  ==========================
+==================  ===============  ==============  ============  ======  ==============
+Domain              Flops, plan      Scan flops      Asynchronous  Chains  Longest chain
+==================  ===============  ==============  ============  ======  ==============
+Partition rx_clk    4,500            6,408           2             7       916
+Partition core_clk  1,000            637             4             1       637
+Top core_clk        4,500            5,559           2             6       927
+==================  ===============  ==============  ============  ======  ==============
 
-Each partition therefore has 7 chains and the top 5 of its own, so the top's
-scan ports are 5 + 4 x 7 = 33 bits wide. Two chains are planned for the
-partition's core domain because 1,000 flops would sit exactly at the limit.
-The top's five chains hold at most 5,000 flops, and a first synthesis above
-that adds a chain and widens the scan ports. Shift runs at 100 MHz with the
-clock gates held open by ``scan_en``.
+Seven chains are the fewest that hold the partition's 6,408 ``rx_clk``
+flops within the limit, and six the fewest for the top's 5,559. Each
+partition therefore has 8 chains, seven on ``rx_clk`` and one on
+``core_clk``, and the top has 6 of its own. The top's scan ports are
+6 + 4 x 8 = 38 bits wide. The partition's core domain has four asynchronous
+flops because its read side has a synchronizer of its own for the rx reset.
+The flow swaps in the scan flops after the floorplan and stitches the chains
+after global placement, in serpentine order across bands of 5.4 um. Shift
+runs at 100 MHz with the clock gates held open by ``scan_en``.
