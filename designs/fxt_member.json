@@ -84,7 +84,8 @@
   "spec": "doc/spec.rst",
   "model": "model/fxt_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {

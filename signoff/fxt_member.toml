@@ -30,6 +30,11 @@ sdc  = ["constraints/fxt_member/shift.sdc"]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# The bench runs the partition inside the top, whose schedule RAMs need a model
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
 [sim]
 models = ["tb/models/ICGx2_ASAP7_75t_R.v"]
 
