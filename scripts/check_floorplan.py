@@ -138,6 +138,10 @@ def check_macros(block, target, halo_x, halo_y, result):
     outside = [m.getName() for m in macros if not m.isPlaced() or not inside(core, m.getBBox())]
     result.report(not outside, "macros placed in core", f"{len(macros) - len(outside)} of {len(macros)}" + (f", not: {outside[:4]}" if outside else ""))
 
+    grid = block.getTech().getManufacturingGrid() if block.getTech().hasManufacturingGrid() else 1
+    off_grid = [m.getName() for m in macros if m.getLocation()[0] % grid or m.getLocation()[1] % grid]
+    result.report(not off_grid, "macros on grid", f"{len(macros) - len(off_grid)} of {len(macros)} on the {grid} dbu grid" + (f", not: {off_grid[:4]}" if off_grid else ""))
+
     overlaps = []
     for index, first in enumerate(macros):
         for second in macros[index + 1:]:
@@ -168,6 +172,15 @@ def check_channels(block, result):
     gaps = [to_um(block, upper.yMin() - lower.yMax()) for lower, upper in zip(boxes, boxes[1:])]
     ok = bool(gaps) and all(0 < gap <= MAX_CHANNEL_UM for gap in gaps)
     result.report(ok, "partition channels", "gaps " + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um, limit {MAX_CHANNEL_UM}")
+
+
+def check_supplies(block, result):
+    unconnected = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    result.report(not unconnected, "supply pins connected", f"{len(unconnected)} unconnected" + (f": {unconnected[:4]}" if unconnected else ""))
 
 
 def pin_side(block, bterm):
@@ -310,6 +323,7 @@ def main():
     check_macros(block, target, halo_x, halo_y, result)
     if arguments.level == "gimli_fxt":
         check_channels(block, result)
+    check_supplies(block, result)
     check_pins(block, target, result)
     check_layers(settings, target, result)
     check_chains(block, result)

@@ -70,6 +70,7 @@ export MAX_ROUTING_LAYER  = M6
 
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FXT_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FXT_FLOW)/supplies.tcl
 # Seven rx_clk chains (6,400 flops) and one core_clk chain (650 flops)
 export FXT_SCAN_CLOCKS       = rx_clk rx_clk rx_clk rx_clk rx_clk rx_clk rx_clk core_clk
 

@@ -72,6 +72,7 @@ export MAX_ROUTING_LAYER  = M7
 
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FXT_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FXT_FLOW)/supplies.tcl
 export FXT_SCAN_CLOCKS       = core_clk core_clk core_clk core_clk core_clk core_clk
 
 # =============================================================================
