@@ -131,6 +131,9 @@ module fxt_member_regs (
   logic [9:0]   shadow_reps;
   logic [159:0] shadow_slot_map;
 
+  // Slot map fields are written through constant selects. A variable base
+  // becomes a negative shift in the synthesized netlist, which not every
+  // simulator reads as a shift.
   always_ff @(posedge clk) begin
     if (rst) begin
       enabled         <= 1'b0;
@@ -153,7 +156,13 @@ module fxt_member_regs (
         5'h0C,
         5'h0D,
         5'h0E,
-        5'h0F: shadow_slot_map[20 * write_offset[2:0] +: 20] <= write_data[19:0];
+        5'h0F: begin
+          for (int f = 0; f < 8; f++) begin
+            if (write_offset[2:0] == 3'(f)) begin
+              shadow_slot_map[20*f +: 20] <= write_data[19:0];
+            end
+          end
+        end
         default: ;
       endcase
     end
