@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 
 include flow/flow.mk
 
-.PHONY: test pytest bench bench-top bench-member mutants early early-member early-top floorplan-check
+.PHONY: test pytest bench bench-top bench-member early early-member early-top floorplan-check
 .PHONY: model cases signoff clean
 
 # =============================================================================
@@ -24,13 +24,10 @@ pytest:
 bench: bench-top bench-member
 
 bench-top:
-	$(SIGNOFF) run signoff/gimli_fxt.toml --only lock,design,bench --out build/signoff/ci-top-bench
+	$(SIGNOFF) run signoff/gimli_fxt.toml --only lock,design,bench,mutants --out build/signoff/ci-top-bench
 
 bench-member:
-	$(SIGNOFF) run signoff/fxt_member.toml --only lock,design,bench --out build/signoff/ci-member-bench
-
-mutants:
-	$(SIGNOFF) run signoff/gimli_fxt.toml --only mutants --out build/signoff/ci-top-mutants
+	$(SIGNOFF) run signoff/fxt_member.toml --only lock,design,bench,mutants --out build/signoff/ci-member-bench
 
 floorplan-check: member-place
 	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py \

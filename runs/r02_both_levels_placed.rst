@@ -48,6 +48,17 @@ schedule RAMs in R0 with their keep-outs clear, channels of 9.87 to 10.06 um,
 every pin on its planned edge, top routing layers M6 and M7, and every scan
 flop on a chain within one clock domain.
 
+A later version of the check, which also holds macros to the manufacturing
+grid and every supply pin to a net, failed on this partition database::
+
+    FAIL  supply pins connected    5074 unconnected: ['place4418/VDD', 'place4418/VSS', 'place4415/VDD', 'place4415/VSS']
+
+The grid's global connections were applied when the grid was built and again
+only at the final report, so the buffers that placement repair adds had
+floating supply pins until then. A hook after detailed placement
+(``flow/supplies.tcl``) now applies them, and the check passes on the rebuilt
+database with 0 unconnected pins.
+
 The early sign-off (``signoff run --early``) passes lock, sdc, constrained,
 exceptions and taps on the placed partition and on the top's synthesized
 netlist, once the partition's own port budgets and the top's shift-mode and

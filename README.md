@@ -56,8 +56,9 @@ tracker area.
 
 ## Open items
 
-- The mutation check cannot start yet: the bench fails on the RTL as Yosys
-  reads it (record r03). Until that is mended, mutants are not run in CI.
+- Mutants: 23 of 30 caught at the top and 24 of 30 in the partition,
+  against the bar of 26 (control logic 16 of 20 at both, bar 14). The
+  survivors need better tests (record r04). CI runs the check at both levels.
 - Clock trees, the trunk plan, routing, GDS, parasitics and the whole
   sign-off of both levels, with flat timing and the per-region clock table.
 - Hold at the fast corner and in shift mode, measured only after the trees.
