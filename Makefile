@@ -16,7 +16,7 @@ include flow/flow.mk
 # =============================================================================
 
 # Everything that CI runs, in order of cost
-test: pytest bench member-place floorplan-check early
+test: pytest fourstate bench member-place floorplan-check early
 
 pytest:
 	$(PYTHON) -m pytest -q tests
@@ -67,3 +67,12 @@ signoff: member-place top-place
 
 clean:
 	rm -rf build/flow build/signoff
+
+# =============================================================================
+# Four-state simulation after reset
+# =============================================================================
+
+.PHONY: fourstate
+
+fourstate:
+	tests/fourstate/run.sh --out build/fourstate

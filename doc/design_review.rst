@@ -60,7 +60,7 @@ passes 16 of 16 items.
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 | R8  | The schedule macros have no reset  | high     | A valid flag per table, cleared by     | Bench run resets (pull in the first    |
 |     | state, so the first pull after a   |          | reset and set by a swap onto a         | cycle after core reset). Four-state    |
-|     | core reset read an undefined       |          | complete table. Pulls return empty     | simulation after reset (planned).      |
+|     | core reset read an undefined       |          | complete table. Pulls return empty     | simulation after reset (run r06).      |
 |     | entry.                             |          | words while the active table is not    |                                        |
 |     |                                    |          | valid.                                 |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+

@@ -72,6 +72,7 @@ module fxt_cfg_engine (
   // ---------------------------------------------------------------------------
 
   logic [1:0][32:0] buffer_word;
+  logic [32:0]      head_word;
   logic             buffer_write_pointer;
   logic             buffer_read_pointer;
   logic [1:0]       buffer_count;
@@ -88,8 +89,9 @@ module fxt_cfg_engine (
 
   assign push       = cfg_in_valid & cfg_in_ready;
   assign head_valid = buffer_count != 2'd0;
-  assign head_data  = buffer_word[buffer_read_pointer][31:0];
-  assign head_last  = buffer_word[buffer_read_pointer][32];
+  assign head_word  = buffer_read_pointer ? buffer_word[1] : buffer_word[0];
+  assign head_data  = head_word[31:0];
+  assign head_last  = head_word[32];
 
   assign buffer_count_next = buffer_count + {1'b0, push} - {1'b0, pop};
 

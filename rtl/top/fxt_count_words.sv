@@ -89,11 +89,13 @@ module fxt_count_words (
   // Count word output
   // ---------------------------------------------------------------------------
 
-  logic [15:0] words_now;
-  logic [15:0] words_frame;
+  logic [111:0] emit_snapshot;
+  logic [15:0]  words_now;
+  logic [15:0]  words_frame;
 
-  assign words_now   = snapshot[emit_member][15:0];
-  assign words_frame = words_now - previous_words[emit_member];
+  assign emit_snapshot = snapshot[emit_member];
+  assign words_now     = emit_snapshot[15:0];
+  assign words_frame   = words_now - previous_words[emit_member];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,7 +123,7 @@ module fxt_count_words (
         previous_words[emit_member] <= words_now;
         line_count_member           <= emit_member;
         line_count_good             <= good[emit_member];
-        line_count_data             <= {snapshot[emit_member][111:16], words_now, words_frame[12:0], 3'd0};
+        line_count_data             <= {emit_snapshot[111:16], words_now, words_frame[12:0], 3'd0};
       end
     end
   end

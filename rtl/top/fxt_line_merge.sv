@@ -23,26 +23,32 @@ module fxt_line_merge (
   // Half select
   // ---------------------------------------------------------------------------
 
-  logic [1:0][3:0]   take;
+  logic [3:0]        take_half0;
+  logic [3:0]        take_half1;
   logic [1:0][527:0] half_data;
   logic [1:0][42:0]  half_tag;
 
   // A half takes a word only from a member that this block asked for
-  assign take[0] = select_half0 & rd_present;
-  assign take[1] = select_half1 & rd_present;
+  assign take_half0 = select_half0 & rd_present;
+  assign take_half1 = select_half1 & rd_present;
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      half_data[h] = '0;
-      half_tag[h]  = '0;
-      for (int m = 0; m < 4; m++) begin
-        half_data[h]       = half_data[h] | (rd_data[m] & {528{take[h][m]}});
-        half_tag[h][39:0]  = half_tag[h][39:0] | (rd_tag[m] & {40{take[h][m]}});
-      end
-      half_tag[h][42]    = |take[h];
-      half_tag[h][40]    = take[h][1] | take[h][3];
-      half_tag[h][41]    = take[h][2] | take[h][3];
+    half_data = '0;
+    half_tag  = '0;
+    for (int m = 0; m < 4; m++) begin
+      half_data[0]      = half_data[0] | (rd_data[m] & {528{take_half0[m]}});
+      half_data[1]      = half_data[1] | (rd_data[m] & {528{take_half1[m]}});
+      half_tag[0][39:0] = half_tag[0][39:0] | (rd_tag[m] & {40{take_half0[m]}});
+      half_tag[1][39:0] = half_tag[1][39:0] | (rd_tag[m] & {40{take_half1[m]}});
     end
+
+    half_tag[0][42] = |take_half0;
+    half_tag[0][40] = take_half0[1] | take_half0[3];
+    half_tag[0][41] = take_half0[2] | take_half0[3];
+
+    half_tag[1][42] = |take_half1;
+    half_tag[1][40] = take_half1[1] | take_half1[3];
+    half_tag[1][41] = take_half1[2] | take_half1[3];
   end
 
   // ---------------------------------------------------------------------------

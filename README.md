@@ -62,8 +62,9 @@ tracker area.
 - Clock trees, the trunk plan, routing, GDS, parasitics and the whole
   sign-off of both levels, with flat timing and the per-region clock table.
 - Hold at the fast corner and in shift mode, measured only after the trees.
-- The four-state (Icarus) simulation after reset and the scan shift
-  simulation through every chain are not written yet.
+- The four-state (Icarus) simulation after reset passes on the RTL
+  (`make fourstate`, record r06); it has not been run on the netlists. The
+  scan shift simulation through every chain is not written yet.
 
 ## Using the repository
 
