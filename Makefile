@@ -76,3 +76,15 @@ clean:
 
 fourstate:
 	tests/fourstate/run.sh --out build/fourstate
+
+# =============================================================================
+# Scan shift simulation
+# =============================================================================
+
+SCAN_MEMBER_ODB ?= $(firstword $(wildcard $(MEMBER_RESULTS)/6_final.odb) $(MEMBER_RESULTS)/3_place.odb)
+SCAN_TOP_ODB    ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
+
+.PHONY: scan-shift
+
+scan-shift: $(SCAN_MEMBER_ODB) $(SCAN_TOP_ODB)
+	tests/scan/run.sh --member-odb $(SCAN_MEMBER_ODB) --top-odb $(SCAN_TOP_ODB)

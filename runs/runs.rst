@@ -7,5 +7,6 @@ r02  gimli_fxt   placement  core +62.9, rx +472.8  0         -6.3               
 ===  ==========  =========  =====================  ========  =========  ========  ===  ==========================
 
 The testbench and sign-off runs that decided something are recorded too:
-r03 (first runs of the testbench), r04 (mutation check baseline) and r06
-(four-state simulation after reset).
+r03 (first runs of the testbench), r04 (mutation check baseline), r06
+(four-state simulation after reset) and r07 (scan shift through every
+chain).

@@ -63,8 +63,9 @@ tracker area.
   sign-off of both levels, with flat timing and the per-region clock table.
 - Hold at the fast corner and in shift mode, measured only after the trees.
 - The four-state (Icarus) simulation after reset passes on the RTL
-  (`make fourstate`, record r06); it has not been run on the netlists. The
-  scan shift simulation through every chain is not written yet.
+  (`make fourstate`, record r06); it has not been run on the netlists.
+- The scan shift simulation passes all 38 chains of the placed netlists
+  (`make scan-shift`, record r07); the final netlists come with routing.
 
 ## Using the repository
 
