@@ -107,7 +107,10 @@
       "+test=add_remove",
       "+test=commits",
       "+test=config",
-      "+test=phase"
+      "+test=phase",
+      "+test=markers",
+      "+test=packing",
+      "+test=first_transfer"
     ]
   },
   "spec": "doc/spec.rst",

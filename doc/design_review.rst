@@ -9,9 +9,9 @@ review and S1 to S5 from a second one. Each finding is given in the next
 table with its severity, the fix now in the Gimli-FXT specification and the
 test or run that covers it. The bench runs named are runs of the top-level
 testbench, and "planned" marks a run or check that has not been made yet.
-All nine bench runs (workload, resets, clock_stop, overhead, worst_schedule,
-add_remove, commits, config and phase) pass, and the bench check of sign-off
-passes 16 of 16 items.
+All twelve bench runs (workload, resets, clock_stop, overhead, worst_schedule,
+add_remove, commits, config, phase, markers, packing and first_transfer) pass,
+and the bench check of sign-off passes 19 of 19 items.
 
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 | ID  | Failing case                       | Severity | Fix                                    | Covered by                             |

@@ -49,3 +49,37 @@ reset stopping the clock toggle, survivor-count patterns with odd numbers of
 blocks a cycle, repetition bits above bit 4 (the runs use R of at most 15),
 multiframe lock and missed-marker handling. They stay open with these figures
 until the bench checks them.
+
+Better tests
+============
+
+Directed checks were then added for each survivor, from what the
+specification says the design must do: a marker drill on every instance
+(missed markers, loss and regain of lock, false markers, multiframe lock
+held through one miss and regained only after two OMF changes), a long rx
+reset that stops the clock toggle, repetition changes while ``rx_valid`` is
+low, rx resets with every buffer nearly full, and three new runs
+(``markers``, ``packing`` with eight slot-map sets including single and
+alternate slots and one member at R = 63, and ``first_transfer``, which
+places a marker at the 4th and the 5th edge after an rx reset ends). The
+scores then became those of the next table.
+
+===========  ============  ================
+Level        All modules   Control logic
+===========  ============  ================
+gimli_fxt    27 of 30      20 of 20
+fxt_member   30 of 30      19 of 20
+===========  ============  ================
+
+Three top-level survivors remain. The clock monitor's quiet count starting
+at 4 instead of 0 after a core reset moves the lost mark by 4 cycles, which
+the specification does not pin down to the cycle. The read pointer's jump
+threshold (80 instead of 64 words) needs power-up contents that no port
+can set. The multiframe logic's missed-marker branch from its idle state
+is probably unreachable, since the first multiframe event after lock is
+always the confirming marker, but the prover did not decide it in time.
+In the partition, an inverted ``mf_last`` in one tracker survives, and why
+the drill does not see it has not been found yet.
+
+The bench check passed 19 of 19 items in 20 s of simulation.
+

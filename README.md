@@ -19,7 +19,7 @@ east with the two schedule RAMs at mid-east.
 ## Status
 
 The design is at its trial netlist: full RTL of both levels, a testbench that
-passes all nine runs, constraints for both modes, and both levels placed on
+passes all twelve runs, constraints for both modes, and both levels placed on
 their designed floorplans. It is **not signed off**. Clock trees, routing,
 GDS and the full sign-off run are the next work, and every sign-off item that
 is not yet met is listed in `signoff/pending`.
@@ -56,9 +56,9 @@ tracker area.
 
 ## Open items
 
-- Mutants: 23 of 30 caught at the top and 24 of 30 in the partition,
-  against the bar of 26 (control logic 16 of 20 at both, bar 14). The
-  survivors need better tests (record r04). CI runs the check at both levels.
+- Mutants pass their bars: 27 of 30 and 20 of 20 in control logic at the
+  top, 30 of 30 and 19 of 20 in the partition (record r04). Four
+  survivors are explained there, one of them not yet understood.
 - Clock trees, the trunk plan, routing, GDS, parasitics and the whole
   sign-off of both levels, with flat timing and the per-region clock table.
 - Hold at the fast corner and in shift mode, measured only after the trees.
