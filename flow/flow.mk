@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# flow.mk  Make targets for both levels through placement
+# flow.mk  Make targets for both levels
 # -----------------------------------------------------------------------------
 
 FXT_FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
@@ -31,7 +31,8 @@ TOP_RESULTS    = $(FXT_WORK)/results/asap7/gimli_fxt/base
 TOP_REPORTS    = $(FXT_WORK)/reports/asap7/gimli_fxt/base
 VIEWS          = $(FXT_WORK)/abstract
 
-.PHONY: member-synth member-floorplan member-place member-abstract member-image
+.PHONY: member-synth member-floorplan member-place member-cts member-route member-final
+.PHONY: member-abstract member-image
 .PHONY: top-synth top-floorplan top-place top-image
 
 # =============================================================================
@@ -59,12 +60,24 @@ $(MEMBER_RESULTS)/3_place.odb:
 $(MEMBER_REPORTS)/fxt_placed.txt: $(MEMBER_RESULTS)/3_place.odb
 	$(MEMBER) FXT_ODB=$< RUN_LOG_NAME_STEM=fxt_placed run RUN_SCRIPT=$(FXT_ROOT)/flow/report_placed.tcl
 
+member-cts: member-place
+	$(MEMBER) cts
+
+member-route: member-cts
+	$(MEMBER) route
+
+member-final: member-route
+	$(MEMBER) finish
+
+# The views come from the final database once it exists, else from placement
+MEMBER_VIEW_ODB = $(firstword $(wildcard $(MEMBER_RESULTS)/6_final.odb) $(MEMBER_RESULTS)/3_place.odb)
+
 # Each timing view is written in a session of its own, because with both
 # corners loaded the fast view takes the slow corner's clock to output.
 member-abstract: member-place
 	$(MAKE) -f $(FXT_FLOW_MK) $(VIEWS)/fxt_member.lef
 
-$(VIEWS)/fxt_member.lef: $(MEMBER_RESULTS)/3_place.odb
+$(VIEWS)/fxt_member.lef: $(MEMBER_VIEW_ODB)
 	mkdir -p $(VIEWS)
 	$(MEMBER) FXT_ODB=$< FXT_VIEWS=$(VIEWS) FXT_CORNER=fast \
 	  RUN_LOG_NAME_STEM=fxt_abstract_fast run RUN_SCRIPT=$(FXT_ROOT)/flow/abstract.tcl

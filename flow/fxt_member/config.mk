@@ -79,6 +79,17 @@ export FXT_SCAN_CLOCKS       = rx_clk rx_clk rx_clk rx_clk rx_clk rx_clk rx_clk 
 # =============================================================================
 
 export HOLD_SLACK_MARGIN      = 15
+export PRE_CTS_TCL            = $(FXT_FLOW)/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FXT_FLOW)/post_cts.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# =============================================================================
+# Routing and finish
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FXT_FLOW)/pre_grt.tcl
+
+# The kit ships no layout for the register file
+export GDS_ALLOW_EMPTY = fake.*
