@@ -15,8 +15,16 @@ include flow/flow.mk
 # Continuous integration
 # =============================================================================
 
-# Everything that CI runs, in order of cost
-test: pytest fourstate bench member-place floorplan-check early
+# Everything that CI runs. The benches and mutants of both levels run beside
+# the partition's flow, which must stay serial because ORFS is one make.
+test: pytest fourstate
+	mkdir -p build/ci
+	$(MAKE) bench-top > build/ci/bench-top.log 2>&1 & top=$$!; \
+	$(MAKE) bench-member > build/ci/bench-member.log 2>&1 & member=$$!; \
+	$(MAKE) floorplan-check early; flow=$$?; \
+	wait $$top; top_status=$$?; wait $$member; member_status=$$?; \
+	cat build/ci/bench-top.log build/ci/bench-member.log; \
+	test $$flow -eq 0 -a $$top_status -eq 0 -a $$member_status -eq 0
 
 pytest:
 	$(PYTHON) -m pytest -q tests
