@@ -20,15 +20,18 @@ east with the two schedule RAMs at mid-east.
 
 The design is at its trial netlist: full RTL of both levels, a testbench that
 passes all twelve runs, constraints for both modes, and both levels placed on
-their designed floorplans. It is **not signed off**. Clock trees, routing,
-GDS and the full sign-off run are the next work, and every sign-off item that
+their designed floorplans. The partition has also been taken through its
+clock tree and routing to GDS with no router violation, and a first
+sign-off run on it was stopped part way (record r05). It is **not signed
+off**. The top's trunk and tree, its routing and whole sign-off runs of both
+levels are the next work, and every sign-off item that
 is not yet met is listed in `signoff/pending`.
 
 ## Targets and results
 
 The next table sets the specification's targets against the measured
 figures. Placed figures are from run r02 (`runs/r02_both_levels_placed.rst`)
-and bench figures from the sign-off bench check, both on commit COMMIT.
+and bench figures from the sign-off bench check, on the RTL of commit e86412e for the placed figures (the top RTL has since changed only in how three modules index their arrays), and the bench figures on commit ea27f70.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -45,10 +48,10 @@ and bench figures from the sign-off bench check, both on commit COMMIT.
 | Routing layers | M1-M6 partition, M1-M7 top | set in the flow, checked at placement | r02 |
 | SLVT share | at most 32% of instances | 5.4% partition, 4.2% top, placed | r02 |
 | Scan chains | at most 1,000 flops, one domain | 8 a partition (<= 916), 6 in the top (<= 927) | r02 |
-| `core_clk` insertion and skew | 600 ps, 100 ps, gates within 30 ps | not measured: no clock tree yet | |
-| `rx_clk` insertion and skew | 350 ps, 80 ps | not measured: no clock tree yet | |
+| `core_clk` insertion and skew | 600 ps, 100 ps, gates within 30 ps | partition after its tree: 245 ps max, 78 ps skew at SS; top not built | r05 |
+| `rx_clk` insertion and skew | 350 ps, 80 ps | 305 ps max, 38 ps skew at SS | r05 |
 | Static IR drop | 1% partition, 2% top | not measured: not routed yet | |
-| DRC, LVS, antennas | clean | not run: not routed yet | |
+| DRC, LVS, antennas | clean | partition: router 0 violations, LVS clean, DRC not reached; top not routed | r05 |
 
 The overhead trackers are built with `TRACKERS` = 4, the value nearest the
 planned 25,000 cells. Two time-shared trackers save only about 5% of the
