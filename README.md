@@ -31,7 +31,7 @@ is not yet met is listed in `signoff/pending`.
 
 The next table sets the specification's targets against the measured
 figures. Placed figures are from run r02 (`runs/r02_both_levels_placed.rst`)
-and bench figures from the sign-off bench check, on the RTL of commit e86412e for the placed figures (the top RTL has since changed only in how three modules index their arrays), and the bench figures on commit ea27f70.
+and bench figures from the sign-off bench check, on the RTL of commit e86412e for the placed figures (four top-level modules have since been rewritten in how they index arrays, with the same function), and the bench figures on commit ea27f70.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
