@@ -6,7 +6,7 @@ FXT_FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 FXT_ROOT    ?= $(abspath $(dir $(FXT_FLOW_MK))/..)
 FLOW_HOME   ?= /opt/orfs/flow
 FXT_WORK    ?= $(FXT_ROOT)/build/flow
-NUM_CORES   ?= 4
+NUM_CORES   ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
 # line. DFFHQx4 has no scan twin, and ICG cells must stay usable.
@@ -33,7 +33,7 @@ VIEWS          = $(FXT_WORK)/abstract
 
 .PHONY: member-synth member-floorplan member-place member-cts member-route member-final
 .PHONY: member-abstract member-image
-.PHONY: top-synth top-floorplan top-place top-image
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-image
 
 # =============================================================================
 # Partition
@@ -112,6 +112,15 @@ top-place: top-floorplan
 
 $(TOP_RESULTS)/3_place.odb:
 	$(MAKE) -f $(FXT_FLOW_MK) top-place
+
+top-cts: top-place
+	$(TOP) cts
+
+top-route: top-cts
+	$(TOP) route
+
+top-final: top-route
+	$(TOP) finish
 
 $(TOP_REPORTS)/fxt_placed.txt: $(TOP_RESULTS)/3_place.odb
 	$(TOP) FXT_ODB=$< RUN_LOG_NAME_STEM=fxt_placed run RUN_SCRIPT=$(FXT_ROOT)/flow/report_placed.tcl

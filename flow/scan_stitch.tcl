@@ -87,6 +87,37 @@ proc scan_output_sink {block name} {
   utl::error FLW 931 "$name is not driven by a tie cell"
 }
 
+# Port buffer between a scan port and the logic. The flow buffers ports before
+# global placement, when scan_in has no load and scan_out is tied, so those
+# ports are buffered here once the chains are wired. The port keeps its own
+# net, since a netlist merges an inner net that bears the port's name with it.
+proc scan_port_buffer {block name} {
+  set bterm [$block findBTerm $name]
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { return }
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "scan_port_buf_[regsub -all {[][]} $name _]"]
+  set inner_net [odb::dbNet_create $block "[regsub -all {[][]} $name _]buffered"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+  }
+  # Beside the pin; detailed placement legalizes it, global_connect adds supplies
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 935 "port buffer [$buffer getName] on $name"
+}
+
 # =============================================================================
 # Chains
 # =============================================================================
@@ -133,6 +164,8 @@ foreach clock [lsort -unique $chain_clocks] {
       }
     }
     [scan_output_sink $block "scan_out\[$port\]"] connect $previous
+    scan_port_buffer $block "scan_in\[$port\]"
+    scan_port_buffer $block "scan_out\[$port\]"
 
     puts $report [format "%-6d %-10s %7d  %-50s %s" $port $clock [llength $order] \
       [[lindex $order 0] getName] [[lindex $order end] getName]]

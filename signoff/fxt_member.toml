@@ -80,3 +80,45 @@ output_ns = [0.0, 0.6]
 name      = ["scan_in*", "scan_out*"]
 input_ns  = [0.0, 0.3]
 output_ns = [0.0, 0.3]
+
+# =============================================================================
+# Clock domain crossings
+# =============================================================================
+
+# Handshake toggles from the top
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cfg_req", "cnt_req"]
+reason = "commit and snapshot request toggles, each taken into rx_clk by its own two-flop synchronizer"
+
+# Elastic buffer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_eb_write.write_pointer_gray", "u_eb_read.read_pointer_gray"]
+reason = "buffer pointers cross in Gray code through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_eb_write.ready"]
+reason = "write side ready level, which holds the read side in FLUSH until it is seen"
+
+# Held configuration
+[[crossing]]
+scheme = "qualified"
+from   = ["cfg_slot_map", "cfg_reps"]
+reason = "held copy stays still while the commit toggles differ, and is loaded only on the synchronized toggle"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n"]
+modes  = ["func"]
+reason = "both resets assert the reset synchronizers asynchronously and are released on each region's own clock"
+
+# The shift mode holds both resets inactive by case analysis and has no live
+# reset path.
+[[crossing]]
+scheme = "static"
+from   = ["core_rst_n", "rx_rst_n"]
+modes  = ["shift"]
+reason = "raw resets are held inactive while the chains shift"

@@ -81,3 +81,64 @@ output_ns = [0.0, 0.5]
 name      = ["scan_in*", "scan_out*"]
 input_ns  = [0.0, 0.3]
 output_ns = [0.0, 0.3]
+
+# =============================================================================
+# Clock domain crossings
+# =============================================================================
+
+# Member status
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_member*.sts_ready", "u_member*.sts_oh_lock", "u_member*.sts_mf_lock", "u_member*.sts_cal"]
+reason = "member status levels, each bit through a two-flop synchronizer on the ungated core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_member*.sts_crc_gray", "u_member*.sts_ovf_gray"]
+reason = "CRC error and overflow counts cross in Gray code"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_member*.sts_clk_toggle"]
+reason = "recovered clock toggle for the clock monitor"
+
+# Handshakes with the members
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_member*.cfg_ack", "u_member*.cnt_ack"]
+reason = "commit and snapshot acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_member*.cnt_data"]
+reason = "count word is held by the member from its acknowledge to the next request, and captured once the synchronized acknowledge matches the request"
+
+# The requests and held copies end on partition pins. The synchronizers and
+# loads behind them are checked by the partition's own crossing entries.
+[[crossing]]
+scheme = "other"
+from   = ["gen_member_regs[*].u_member_regs.cfg_req", "u_count_words.cnt_req", "cfg_slot_map", "cfg_reps"]
+to     = ["u_member*"]
+reason = "request toggles and held configuration, synchronized and qualified inside each partition"
+
+# Raw resets
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "rx_rst_n*"]
+to     = ["u_member*"]
+modes  = ["func"]
+reason = "raw resets end on the partitions' own reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "core reset asserts the top's reset synchronizer asynchronously and is released on core_clk"
+
+# The shift mode holds every reset inactive by case analysis and has no live
+# reset path.
+[[crossing]]
+scheme = "static"
+from   = ["core_rst_n", "rx_rst_n*"]
+modes  = ["shift"]
+reason = "raw resets are held inactive while the chains shift"

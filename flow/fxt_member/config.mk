@@ -81,6 +81,9 @@ export FXT_SCAN_CLOCKS       = rx_clk rx_clk rx_clk rx_clk rx_clk rx_clk rx_clk 
 export HOLD_SLACK_MARGIN      = 15
 export PRE_CTS_TCL            = $(FXT_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Small gated groups got 70 um leaf nets and 81 ps of clock slew at TT
+# against the 60 ps limit, so leaf clusters are kept to 20 um
+export CTS_CLUSTER_DIAMETER   = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FXT_FLOW)/post_cts.tcl
 export SKIP_REPORT_METRICS    = 1
@@ -89,6 +92,10 @@ export SKIP_REPORT_METRICS    = 1
 # Routing and finish
 # =============================================================================
 
+# Routed parasitics raised a few slews 50 ps over the kit's 320 ps limit
+# that placement estimates had met, so repair aims 20% under the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FXT_FLOW)/pre_grt.tcl
 
 # The kit ships no layout for the register file

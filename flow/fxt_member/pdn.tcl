@@ -28,7 +28,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Register files
 # =============================================================================
 
-# The macros' supply bars are on M4, and the core's M5 straps cross them
+# The macros' supply bars are on M4. Each register file draws about as much
+# as a quarter of the logic, so M5 straps over it run at a fifth of the core
+# pitch and join the M6 straps above.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}

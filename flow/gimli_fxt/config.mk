@@ -71,6 +71,8 @@ export MAX_ROUTING_LAYER  = M7
 # =============================================================================
 
 export PLACE_DENSITY         = 0.55
+export FXT_TRUNK_PLAN        = $(FXT_FLOW)/gimli_fxt/trunk_plan.txt
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FXT_FLOW)/gimli_fxt/gate_sites.tcl
 export POST_GLOBAL_PLACE_TCL = $(FXT_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FXT_FLOW)/supplies.tcl
 export FXT_SCAN_CLOCKS       = core_clk core_clk core_clk core_clk core_clk core_clk
@@ -80,6 +82,22 @@ export FXT_SCAN_CLOCKS       = core_clk core_clk core_clk core_clk core_clk core
 # =============================================================================
 
 export HOLD_SLACK_MARGIN      = 15
+export PRE_CTS_TCL            = $(FXT_FLOW)/gimli_fxt/trunk.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FXT_FLOW)/post_cts.tcl
 export SKIP_REPORT_METRICS    = 1
+
+# =============================================================================
+# Routing and finish
+# =============================================================================
+
+# Routed parasitics raised a few slews 50 ps over the kit's 320 ps limit
+# that placement estimates had met, so repair aims 20% under the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
+
+export PRE_GLOBAL_ROUTE_TCL = $(FXT_FLOW)/pre_grt.tcl
+
+# The kit ships no layout for the schedule RAMs or the register files
+export GDS_ALLOW_EMPTY = fake.*
