@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 
 .PHONY: test pytest bench bench-top bench-member early early-member early-top floorplan-check
-.PHONY: model cases signoff clean
+.PHONY: model cases signoff layout-check clean
 
 # =============================================================================
 # Continuous integration
@@ -69,9 +69,32 @@ cases:
 # Sign-off of every level
 # =============================================================================
 
-signoff: member-place top-place
-	$(SIGNOFF) run signoff/fxt_member.toml
-	$(SIGNOFF) run signoff/gimli_fxt.toml
+# Every level to GDS, both sign-off runs, then the project's own checks. The
+# levels are built by separate make runs, so that the partition's views are
+# taken from its final database once it exists. Each check runs even when an
+# earlier one fails, and the target fails at the end.
+signoff:
+	$(MAKE) member-final
+	$(MAKE) member-abstract
+	$(MAKE) top-final
+	status=0; \
+	$(SIGNOFF) run signoff/fxt_member.toml --out build/signoff/fxt_member || status=1; \
+	$(SIGNOFF) run signoff/gimli_fxt.toml --out build/signoff/gimli_fxt || status=1; \
+	$(MAKE) layout-check || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) fourstate || status=1; \
+	scripts/flat_timing.sh build/signoff/gimli_fxt build/signoff/fxt_member build/flat_timing || status=1; \
+	$(PYTHON) scripts/clock_table.py build/signoff/gimli_fxt build/signoff/fxt_member --work build/clock_table || status=1; \
+	exit $$status
+
+# Utilization, channels, SLVT share, macros, pins and chains of the final databases
+layout-check: member-final top-final
+	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py \
+	  --odb $(MEMBER_RESULTS)/6_final.odb --config flow/fxt_member/config.mk --level fxt_member \
+	  --synth-stat $(FXT_WORK)/reports/asap7/fxt_member/base/synth_stat.txt
+	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py \
+	  --odb $(TOP_RESULTS)/6_final.odb --config flow/gimli_fxt/config.mk --level gimli_fxt \
+	  --synth-stat $(FXT_WORK)/reports/asap7/gimli_fxt/base/synth_stat.txt
 
 clean:
 	rm -rf build/flow build/signoff

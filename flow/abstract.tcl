@@ -40,8 +40,29 @@ if {$routed} {
 # Views
 # =============================================================================
 
-write_timing_model -library_name fxt_member_$corner $::env(FXT_VIEWS)/fxt_member_$corner.lib
+# A view replaces the old one only when its content differs, because the
+# top's flow reruns its stages on the views' dates
+proc replace_if_changed {new_file file} {
+  if {[file exists $file]} {
+    set old_channel [open $file]
+    set new_channel [open $new_file]
+    set same [expr {[read $old_channel] eq [read $new_channel]}]
+    close $old_channel
+    close $new_channel
+    if {$same} {
+      file delete $new_file
+      return
+    }
+  }
+  file rename -force $new_file $file
+}
+
+set view $::env(FXT_VIEWS)/fxt_member_$corner.lib
+write_timing_model -library_name fxt_member_$corner $view.new
+replace_if_changed $view.new $view
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(FXT_VIEWS)/fxt_member.lef
+  set view $::env(FXT_VIEWS)/fxt_member.lef
+  write_abstract_lef -bloat_occupied_layers $view.new
+  replace_if_changed $view.new $view
 }

@@ -94,8 +94,9 @@ proc scan_output_sink {block name} {
 proc scan_port_buffer {block name} {
   set bterm [$block findBTerm $name]
   set port_net [$bterm getNet]
-  foreach iterm [$port_net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { return }
+  set iterms [$port_net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    return
   }
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set buffer [odb::dbInst_create $block $master "scan_port_buf_[regsub -all {[][]} $name _]"]

@@ -44,6 +44,7 @@ TARGETS = {
 
 MAX_CHAIN = 1000
 MAX_CHANNEL_UM = 12.0
+MAX_SLVT_SHARE = 0.32
 ASPECT_TOLERANCE = 0.02
 UTILIZATION_TOLERANCE = 0.01
 
@@ -113,6 +114,21 @@ def placed_utilization(block, result):
             continue
         area += to_um(block, master.getWidth()) * to_um(block, master.getHeight())
     result.report(True, "placed utilization", f"{area / core_area:.3f} (cells and macros over the core, reported only)")
+
+
+def check_slvt(block, result):
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        cells += 1
+        if master.getName().endswith("_SL"):
+            slvt += 1
+    share = slvt / cells if cells else 1.0
+    result.report(cells > 0 and share <= MAX_SLVT_SHARE, "SLVT share",
+                  f"{slvt} of {cells} cells ({100 * share:.1f}%), limit {100 * MAX_SLVT_SHARE:.0f}%")
 
 
 def inside(outer, inner):
@@ -318,6 +334,7 @@ def main():
     result = Result()
     check_outline(block, target, projected_area, result)
     placed_utilization(block, result)
+    check_slvt(block, result)
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
     check_macros(block, target, halo_x, halo_y, result)

@@ -82,8 +82,10 @@ export HOLD_SLACK_MARGIN      = 15
 export PRE_CTS_TCL            = $(FXT_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # Small gated groups got 70 um leaf nets and 81 ps of clock slew at TT
-# against the 60 ps limit, so leaf clusters are kept to 20 um
+# against the 60 ps limit, and 30-sink leaves still gave 62 ps, so leaf
+# clusters are kept to 20 um and 20 sinks
 export CTS_CLUSTER_DIAMETER   = 20
+export CTS_CLUSTER_SIZE       = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FXT_FLOW)/post_cts.tcl
 export SKIP_REPORT_METRICS    = 1

@@ -84,8 +84,9 @@ export FXT_SCAN_CLOCKS       = core_clk core_clk core_clk core_clk core_clk core
 export HOLD_SLACK_MARGIN      = 15
 export PRE_CTS_TCL            = $(FXT_FLOW)/gimli_fxt/trunk.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER   = 20
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FXT_FLOW)/post_cts.tcl
+export POST_CTS_TCL           = $(FXT_FLOW)/gimli_fxt/post_cts.tcl
 export SKIP_REPORT_METRICS    = 1
 
 # =============================================================================
@@ -99,5 +100,7 @@ export CAP_MARGIN  = 10
 
 export PRE_GLOBAL_ROUTE_TCL = $(FXT_FLOW)/pre_grt.tcl
 
-# The kit ships no layout for the schedule RAMs or the register files
+# The partition's layout is merged from its own run. The kit ships no layout
+# for the schedule RAMs or the register files.
+export ADDITIONAL_GDS  = $(WORK_HOME)/results/asap7/fxt_member/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*

@@ -39,7 +39,7 @@ proc arrival_ps {pin} {
   if {![string is double -strict $value]} {
     utl::error FLW 970 "no arrival at [get_full_name $pin]"
   }
-  return [expr {1e3 * $value}]
+  return $value
 }
 
 proc region_line {out name pins} {
@@ -73,7 +73,9 @@ while {[llength $queue]} {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
     if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend queue [[$inst findITerm Y] getNet]
+      # The tree builder's dummy loads drive nothing
+      set out_net [[$inst findITerm Y] getNet]
+      if {$out_net ne "NULL"} { lappend queue $out_net }
     } else {
       lappend merge_names "[$inst getName]/[[$iterm getMTerm] getName]"
     }

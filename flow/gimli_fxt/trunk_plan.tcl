@@ -32,6 +32,12 @@ while {[gets $plan_file line] >= 0} {
       lassign $fields kind name x y driver
       lappend ::trunk_gates [dict create name $name x $x y $y driver $driver]
     }
+    block {
+      if {[llength $fields] != 5} {
+        utl::error FLW 950 "trunk plan line $line_number: $line"
+      }
+      set ::trunk_block_latency [lindex $fields 3]
+    }
     latency {
       if {[llength $fields] != 7} {
         utl::error FLW 950 "trunk plan line $line_number: $line"
