@@ -95,7 +95,8 @@ proc scan_port_buffer {block name} {
   set bterm [$block findBTerm $name]
   set port_net [$bterm getNet]
   set iterms [$port_net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  set first [lindex $iterms 0]
+  if {[llength $iterms] == 1 && [string match BUF* [[[$first getInst] getMaster] getName]]} {
     return
   }
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]

@@ -104,8 +104,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
   }
 
-  # Buffers for each group from a delay of about 22 ps a stage at SS, rounded
-  # down; the next pass adds what that estimate left out
+  # Buffers for each group from a delay of about 22 ps a stage at SS ahead of
+  # one pin and 30 ps ahead of a group of registers, rounded down; the next
+  # pass adds what that estimate left out
   set added 0
   foreach group $groups mean $means {
     lassign $group name kind where sinks offset
@@ -118,32 +119,36 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
     set x 0.0
     set y 0.0
+    set iterms {}
     foreach pin_name $where {
       set split [string last / $pin_name]
       set iterm [[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] \
         findITerm [string range $pin_name [expr {$split + 1}] end]]
+      lappend iterms $iterm
       lassign [$iterm getAvgXY] found pin_x pin_y
       set x [expr {$x + $pin_x / double([llength $where])}]
       set y [expr {$y + $pin_y / double([llength $where])}]
     }
-    set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
 
+    # Each buffer takes the group's pins from the net that drives them now,
+    # so that the buffers form a chain in front of the group alone
     for {set stage 0} {$stage < $count} {incr stage} {
-      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $where] \
-        -buffer_name clkbuf_align_[incr ::align_index] -location $location
+      set name clkbuf_align_[incr ::align_index]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+      set net [odb::dbNet_create $block clknet_align_$::align_index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
       incr added
     }
   }
 
-  # insert_buffer may extend the names given, so the new nets are found by
-  # their buffers' prefix
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_align_* [$inst getName]]} { continue }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setSigType CLOCK }
-    }
-  }
   estimate_parasitics -placement
   utl::info FLW 968 "pass $pass: $added alignment buffers"
   if {!$added} { break }
