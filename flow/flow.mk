@@ -86,9 +86,10 @@ $(VIEWS)/fxt_member.lef: $(MEMBER_VIEW_ODB)
 	$(MEMBER) FXT_ODB=$< FXT_VIEWS=$(VIEWS) FXT_CORNER=slow \
 	  RUN_LOG_NAME_STEM=fxt_abstract_slow run RUN_SCRIPT=$(FXT_ROOT)/flow/abstract.tcl
 
-member-image: $(MEMBER_RESULTS)/3_place.odb
-	FXT_ODB=$< FXT_DEF=$(FXT_WORK)/fxt_member_placed.def openroad -no_splash -exit $(FXT_ROOT)/flow/image.tcl
-	FXT_DEF=$(FXT_WORK)/fxt_member_placed.def FXT_IMAGE=$(FXT_WORK)/fxt_member_placed.png \
+# The pictures are drawn from the final database once it exists
+member-image:
+	FXT_ODB=$(MEMBER_VIEW_ODB) FXT_DEF=$(FXT_WORK)/fxt_member_image.def openroad -no_splash -exit $(FXT_ROOT)/flow/image.tcl
+	FXT_DEF=$(FXT_WORK)/fxt_member_image.def FXT_IMAGE=$(FXT_WORK)/fxt_member_layout.png \
 	  FXT_LEFS="$(STD_LEFS) $(KIT_LEF)/fakeregfile_64x64.lef" $(IMAGE)
 
 # =============================================================================
@@ -125,7 +126,9 @@ top-final: top-route
 $(TOP_REPORTS)/fxt_placed.txt: $(TOP_RESULTS)/3_place.odb
 	$(TOP) FXT_ODB=$< RUN_LOG_NAME_STEM=fxt_placed run RUN_SCRIPT=$(FXT_ROOT)/flow/report_placed.tcl
 
-top-image: $(TOP_RESULTS)/3_place.odb
-	FXT_ODB=$< FXT_DEF=$(FXT_WORK)/gimli_fxt_placed.def openroad -no_splash -exit $(FXT_ROOT)/flow/image.tcl
-	FXT_DEF=$(FXT_WORK)/gimli_fxt_placed.def FXT_IMAGE=$(FXT_WORK)/gimli_fxt_placed.png \
+TOP_VIEW_ODB = $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
+
+top-image:
+	FXT_ODB=$(TOP_VIEW_ODB) FXT_DEF=$(FXT_WORK)/gimli_fxt_image.def openroad -no_splash -exit $(FXT_ROOT)/flow/image.tcl
+	FXT_DEF=$(FXT_WORK)/gimli_fxt_image.def FXT_IMAGE=$(FXT_WORK)/gimli_fxt_layout.png \
 	  FXT_LEFS="$(STD_LEFS) $(KIT_LEF)/fakeram7_256x32.lef $(VIEWS)/fxt_member.lef" $(IMAGE)

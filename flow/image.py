@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# image.py  Small PNG of a placed level, drawn by KLayout
+# image.py  Small PNG of a level, drawn by KLayout
 # -----------------------------------------------------------------------------
 
 import os

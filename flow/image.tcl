@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# image.tcl  DEF of a placed level for the layout picture
+# image.tcl  DEF of a level for the layout picture
 # -----------------------------------------------------------------------------
 
 read_db $::env(FXT_ODB)
