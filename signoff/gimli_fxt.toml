@@ -5,6 +5,9 @@
 include = "signoff/gimli_fxt.limits.toml"
 design  = "designs/gimli_fxt.json"
 
+# Four partitions and 80,000 cells: every tool gets three times its time-out
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/gimli_fxt/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/gimli_fxt/base/6_final.odb"
@@ -121,6 +124,14 @@ from   = ["gen_member_regs[*].u_member_regs.cfg_req", "u_count_words.cnt_req", "
 to     = ["u_member*"]
 reason = "request toggles and held configuration, synchronized and qualified inside each partition"
 
+# The held slot-map bit that ends the top's chain 0 drives its scan port
+# through a port buffer, and its output net bears the buffer's name.
+[[crossing]]
+scheme = "other"
+from   = ["scan_out_0_buffered"]
+to     = ["u_member*"]
+reason = "held slot-map bit at the end of scan chain 0, synchronized and qualified inside the partition"
+
 # Raw resets
 [[crossing]]
 scheme = "other"
@@ -142,3 +153,12 @@ scheme = "static"
 from   = ["core_rst_n", "rx_rst_n*"]
 modes  = ["shift"]
 reason = "raw resets are held inactive while the chains shift"
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["line_count_data[0]", "line_count_data[1]", "line_count_data[2]"]
+reason = "the count word's block count is eight times the words written, so its low three bits are zero"
