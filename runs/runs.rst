@@ -1,12 +1,17 @@
-=================================================================================================================
+===  ==========  =========  =====================  ========  =========  ========  ===  ==========================
 Run  Level       Stage      WNS (ps)               TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2, cells + macros)
-=================================================================================================================
+===  ==========  =========  =====================  ========  =========  ========  ===  ==========================
 r01  fxt_member  placement  core +23.5, rx +395.2  0         not read                  4,517 + 2,107
 r02  fxt_member  placement  core +22.0, rx +366.8  0         -7.3                      4,527 + 2,107
 r02  gimli_fxt   placement  core +62.9, rx +472.8  0         -6.3                      4,065 + 55,937
+r05  fxt_member  GDS        core +15.4, rx +336.7  0         -2.4 FF    0         0    partial sign-off
+r08  fxt_member  sign-off   +38.0 SS               0         +9.3 FF    0         0    5,204 + 2,107
+r10  gimli_fxt   sign-off   -11.7 SS               -29.1     -10.9 FF   0         1    5,081 + 55,937
 ===  ==========  =========  =====================  ========  =========  ========  ===  ==========================
 
 The testbench and sign-off runs that decided something are recorded too:
 r03 (first runs of the testbench), r04 (mutation check baseline), r06
-(four-state simulation after reset) and r07 (scan shift through every
-chain).
+(four-state simulation after reset), r07 (scan shift through every chain)
+and r09 (the top's trunk and clock tree trials). Slack and area of r08 and
+r10 are sign-off's, with extracted parasitics; the DRC column of r10 counts
+the router's short that sign-off found.

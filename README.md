@@ -10,48 +10,66 @@ of the hardened member partition `fxt_member`, two schedule RAMs and the
 configuration engine. Each partition holds nine register-file macros as its
 elastic buffer.
 
-![Placed top level](runs/gimli_fxt_placed.png)
+![Routed top level](runs/gimli_fxt_routed.png)
 
-The picture shows the placed top level (run r02): the four partitions on the
-west, with their register files at their east ends, and the top strip on the
-east with the two schedule RAMs at mid-east.
+The picture shows the routed top level (run r10): the four partitions on the
+west, drawn as their abstracts, the trunk's branch buffers and the regional
+gates in the channels beside their `core_clk` pins, and the routed top strip
+on the east with the two schedule RAMs at mid-east.
 
 ## Status
 
-The design is at its trial netlist: full RTL of both levels, a testbench that
-passes all twelve runs, constraints for both modes, and both levels placed on
-their designed floorplans. The partition has also been taken through its
-clock tree and routing to GDS with no router violation, and a first
-sign-off run on it was stopped part way (record r05). It is **not signed
-off**. The top's trunk and tree, its routing and whole sign-off runs of both
-levels are the next work, and every sign-off item that
-is not yet met is listed in `signoff/pending`.
+Both levels are routed with GDS. The partition `fxt_member` is **signed
+off**: its whole sign-off run gives `SIGNOFF PASS` in `func` and `shift` at
+SS, TT and FF (record r08). The top level `gimli_fxt` is **not signed off**:
+its whole sign-off run ends `SIGNOFF OPEN` with 24 checks passed, and leaves
+the partition LEF, one router short, IR drop, small setup and hold misses
+and clock slew open. The project's own
+flat timing and clock table miss the `core_clk` insertion and skew targets
+(record r10). Every open item stands in `signoff/pending` with its figure.
+
+The RTL is frozen at commit 28197ea; no change was asked for by the runs of
+this pass. The measured areas and the outline that follow from them are
+given in the next table (partition r08, top r10).
+
+| Level | Synthesized cells / area | Cells after routing / cell area | Macro area | Outline |
+|---|---|---|---|---|
+| `fxt_member` | 27,703 / 5,984.6 um2 with 9 register files | 34,901 / 5,204.5 um2 | 2,106.7 um2 | 178.200 x 77.490 um (2.30 : 1), 54.0% projected, 55.8% final |
+| `gimli_fxt` | 21,365 / 3,756.7 um2 without the partitions | 36,698 / 5,081.4 um2 | 55,937.1 um2 (4 partitions, 2 RAMs) | 250.344 x 350.460 um (1.40 : 1), channels 9.87 to 10.06 um |
 
 ## Targets and results
 
 The next table sets the specification's targets against the measured
-figures. Placed figures are from run r02 (`runs/r02_both_levels_placed.rst`)
-and bench figures from the sign-off bench check, on the RTL of commit e86412e for the placed figures (four top-level modules have since been rewritten in how they index arrays, with the same function), and the bench figures on commit ea27f70.
+figures. Partition figures come from run r08 and top figures from run r10.
+Both levels were built by the flow of commit fb1993c on the RTL of commit
+28197ea, and signed off with the configuration of commit 0b157c8 (the top
+without the two entries that r10 added). Bench figures are from the
+sign-off bench check of both runs.
 
-| Target | Limit | Measured | Where |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Line throughput | at least 12.5 Gblocks/s | 12.698 Gblocks/s | bench, workload run |
-| Pull-to-data latency | at most 11 cycles | 8 cycles | bench, workload run |
-| `core_clk` setup, placed (SS, ideal clocks) | within 5% of 1.0 ns | +22.0 ps partition, +62.9 ps top | r02 |
-| `rx_clk` setup, placed (SS, ideal clocks) | within 5% of 1.2798 ns | +366.8 ps partition, +472.8 ps top (worst) | r02 |
-| Hold, placed (ideal clocks) | met at SS and FF | -7.3 ps partition, -6.3 ps top, before repair | r02 |
-| Partition cells at synthesis | planned 25,000 | 27,712 (25,869 logic without buffers and ties) | r02 |
-| Top cells at synthesis | planned 15,000 | 22,696 (20,825 without buffers and ties) | r02 |
-| Partition outline | 2.3 : 1 at 54% | 178.200 x 77.490 um, 54.0% projected, 50.0% placed | r02 |
-| Die outline | 1.4 : 1 | 250.344 x 350.460 um | r02 |
-| Channels | at most 12 um | 9.87 to 10.06 um | r02 |
-| Routing layers | M1-M6 partition, M1-M7 top | set in the flow, checked at placement | r02 |
-| SLVT share | at most 32% of instances | 5.4% partition, 4.2% top, placed | r02 |
-| Scan chains | at most 1,000 flops, one domain | 8 a partition (<= 916), 6 in the top (<= 927) | r02 |
-| `core_clk` insertion and skew | 600 ps, 100 ps, gates within 30 ps | partition after its tree: 245 ps max, 78 ps skew at SS; top not built | r05 |
-| `rx_clk` insertion and skew | 350 ps, 80 ps | 305 ps max, 38 ps skew at SS | r05 |
-| Static IR drop | 1% partition, 2% top | not measured: not routed yet | |
-| DRC, LVS, antennas | clean | partition: router 0 violations, LVS clean, DRC not reached; top not routed | r05 |
+| Line throughput | at least 12.5 Gblocks/s | 12.698 Gblocks/s | r10 |
+| Pull-to-data latency | at most 11 cycles | 8 cycles | r10 |
+| Setup, partition (sign-off) | met at SS and FF, both modes | +38.0 ps at SS | r08 |
+| Hold, partition (sign-off) | met at SS and FF, both modes | +9.3 ps at FF | r08 |
+| Setup, top (sign-off) | met | **-11.7 ps at SS**, 3 endpoints | r10 |
+| Hold, top (sign-off) | met | **-10.9 ps at FF**, 10 scan inputs into partitions | r10 |
+| Setup, flat hierarchy | met | **-27.8 ps at SS** on `core_clk`; **-324.6 ps** on 29 scan inputs under the crossing bound | r10 |
+| Hold, flat hierarchy | met at FF | **-31.4 ps at FF**, 141 endpoints (15 entering partitions) | r10 |
+| `core_clk` insertion, every flop and macro | at most 600 ps | **675.9 ps at SS**, 416.0 ps at FF | r10 |
+| `core_clk` skew, top and partitions | at most 100 ps | **199.2 ps at SS, 143.0 ps at FF** | r10 |
+| Regional gate clock pins | within 30 ps | 1.5 ps at SS, 0.9 ps at FF | r10 |
+| Gate enables | met at SS and FF, no exception | hold +61.0 ps at FF worst, setup +465.7 ps at SS worst | r10 |
+| `rx_clk` insertion and skew | 350 ps, 80 ps | 295.6 ps, 47.2 ps at SS | r10 |
+| Clock slew | at most 60 ps at TT | 40.2 ps partition; **101.5 ps top**, 4 pins | r08, r10 |
+| Static IR drop | 1% partition, 2% top | 0.67% partition; **4.35% top** | r08, r10 |
+| DRC, LVS | clean | partition clean; top LVS and DRC clean, **1 router short** on M6 | r08, r10 |
+| Partition utilization | 54% | 54.0% projected, 55.8% final | r08 |
+| Channels | at most 12 um | 9.87 to 10.06 um | r10 |
+| SLVT share | at most 32% of instances | 4.7% partition, 2.6% top | r10 |
+| Scan chains | at most 1,000 flops, one domain | 8 a partition (<= 916), 6 in the top (<= 927); all 38 shift on the routed netlists | r10 |
+| Coverage | at least 90% of lines and branches | 99.1% / 98.7% partition, 99.2% / 98.5% top | r08, r10 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 100% / 95% partition, 90% / 100% top | r08, r10 |
 
 The overhead trackers are built with `TRACKERS` = 4, the value nearest the
 planned 25,000 cells. Two time-shared trackers save only about 5% of the
@@ -59,16 +77,29 @@ tracker area.
 
 ## Open items
 
-- Mutants pass their bars: 27 of 30 and 20 of 20 in control logic at the
-  top, 30 of 30 and 19 of 20 in the partition (record r04). Four
-  survivors are explained there, one of them not yet understood.
-- Clock trees, the trunk plan, routing, GDS, parasitics and the whole
-  sign-off of both levels, with flat timing and the per-region clock table.
-- Hold at the fast corner and in shift mode, measured only after the trees.
-- The four-state (Icarus) simulation after reset passes on the RTL
-  (`make fourstate`, record r06); it has not been run on the netlists.
-- The scan shift simulation passes all 38 chains of the placed netlists
-  (`make scan-shift`, record r07); the final netlists come with routing.
+- The top's `core_clk` tree misses insertion and skew because the
+  partitions add about 215 ps behind their pins in the flat hierarchy, where
+  their views and the trunk plan gave about 115 ps. The top's tree must be
+  built again with the flat figure (record r10).
+- The top's grid drops 4.35% against 2%, and needs denser M7 straps over the
+  partitions.
+- The top was placed with the views of the partition's second build, so its
+  LEF differs from the final one on the threshold-voltage layers; `make
+  signoff` builds the top on the final views.
+- One router short on M6, 4 top clock pins at 101.5 ps of slew, one port
+  register 1.8 ps over the port skew limit, and the setup and hold misses
+  above wait for an ECO stage on the routed top, which is not written yet.
+- The scan inputs of the partitions' `rx_clk` chains are bound by the
+  crossing bound in the flat timing of `func` mode.
+- Mutant survivors are explained in record r04, one not yet understood.
+
+## Tools
+
+The installed `signoff` command is the project's sign-off, and only
+`SIGNOFF PASS` is signed off. The flow uses OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
+OpenSTA, Verilator 5, Icarus Verilog, KLayout and Python 3 with pytest.
+Build results go to `build/`.
 
 ## Using the repository
 
@@ -79,14 +110,15 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's tests, the sign-off checks `lock`, `design` and `bench` of
 both levels, the partition's flow through placement with the placed-design
 check, and the early sign-off of both levels. Other targets: `make
-member-place`, `make top-place` (both levels through placement, with the
-partition abstract), `make model` (the reference model's figures) and `make
-signoff` (every level, once routing exists).
-
-Tools: the installed `signoff` command (the project's sign-off), OpenROAD
-and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, KLayout and Python 3 with pytest. Build results
-go to `build/`.
+member-final` and `make top-final` (each level to GDS), `make
+member-abstract` (the partition's LEF and one Liberty view per corner),
+`make model` (the reference model's figures), `make scan-shift`, `make
+fourstate` and `make signoff`, which builds every level from a clean
+checkout to GDS, runs both sign-off configurations and then the project's
+own checks: the layout check, the scan shift simulation, the four-state
+simulation, flat timing (`scripts/flat_timing.sh`) and the clock table
+(`scripts/clock_table.py`). It takes about two and a half hours on eight
+threads.
 
 ## Layout
 
@@ -96,9 +128,9 @@ go to `build/`.
 | `tb/` | Self-checking testbench and the clock-gate cell model |
 | `model/` | Python reference model; `tests/cases/` holds the cases it writes |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and `flow` with `scan_en` free) |
-| `flow/` | ORFS configuration, floorplan, macro, pin, power-grid and scan scripts |
+| `flow/` | ORFS configuration, floorplan, macro, pin, power-grid and scan scripts; the top's trunk plan and trunk scripts in `flow/gimli_fxt/` |
 | `signoff/` | Sign-off configuration and locked limits of both levels |
 | `designs/` | The sign-off's design description of each level |
 | `doc/` | Specification, interface, integration notes and the plan review |
 | `runs/` | Run records and layout pictures |
-| `scripts/` | The placed-design check against the floorplan and scan targets |
+| `scripts/` | The layout check against the floorplan and scan targets, flat timing and the clock table |
