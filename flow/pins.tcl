@@ -24,7 +24,8 @@ proc bus_pins {pattern} {
 
 # Spreads the pins evenly along one edge, between start and end (um along
 # the edge), cycling through the layers so that each layer gets every n-th pin.
-proc place_edge_pins {edge names layers {start ""} {end ""}} {
+# Each pin reaches depth um into the die.
+proc place_edge_pins {edge names layers {start ""} {end ""} {depth 0.192}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set die_x0 [ord::dbu_to_microns [$die xMin]]
@@ -53,10 +54,10 @@ proc place_edge_pins {edge names layers {start ""} {end ""}} {
     set along [expr {$start + ($index + 0.5) * $step}]
     set along [expr {$origin + round(($along - $origin) / $pitch) * $pitch}]
     switch $edge {
-      west  { set location [list $die_x0 $along]; set size [list 0.192 $width] }
-      east  { set location [list $die_x1 $along]; set size [list 0.192 $width] }
-      south { set location [list $along $die_y0]; set size [list $width 0.192] }
-      north { set location [list $along $die_y1]; set size [list $width 0.192] }
+      west  { set location [list $die_x0 $along]; set size [list $depth $width] }
+      east  { set location [list $die_x1 $along]; set size [list $depth $width] }
+      south { set location [list $along $die_y0]; set size [list $width $depth] }
+      north { set location [list $along $die_y1]; set size [list $width $depth] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
       -force_to_die_boundary

@@ -89,13 +89,18 @@ source /opt/signoff/sdc.tcl
 set rx_outside   [at_mean_arrival rx_clk]
 set core_outside [at_mean_arrival core_clk]
 
-# The member inputs count from rx_clk at the pin, not from the registers'
-# mean arrival, so that the partition delays them itself for hold. The top's
-# west margin has no room for three or four delay cells on each of 2,116
-# inputs.
+# The latest member input counts from the registers' mean arrival, as the
+# top's budget does in the flat hierarchy. The earliest counts from rx_clk at
+# the pin, so that the partition delays its inputs itself for hold, because
+# the top's abstract shows no register behind the pin and the top's west
+# margin has no room for three or four delay cells on each of 2,116 inputs.
+# OpenSTA keeps one reference for both bounds of a port, so both count from
+# the pin and the latest adds the mean arrival. With both corners loaded
+# (the flow), the slow one's mean is taken, since it binds setup.
+set rx_mean [mean_clock_arrival rx_clk [lindex [sta::scenes] 0]]
 set member_inputs [get_ports {rx_valid rx_data[*]}]
-set_input_delay -clock rx_clk -max 540 $member_inputs
-set_input_delay -clock rx_clk -min 0   $member_inputs
+set_input_delay -clock rx_clk -max [expr {540 + $rx_mean}] $member_inputs
+set_input_delay -clock rx_clk -min 0 $member_inputs
 
 # Raw resets carry no budget of their own, the bound below holds them
 set_input_delay {*}$rx_outside   0 [get_ports rx_rst_n]

@@ -94,9 +94,10 @@ export SKIP_REPORT_METRICS    = 1
 # Routing and finish
 # =============================================================================
 
-# Routed parasitics raised a few slews 50 ps over the kit's 320 ps limit
-# that placement estimates had met, so repair aims 20% under the limits.
-export SLEW_MARGIN = 20
+# Routed parasitics raised a few slews past the kit's 320 ps limit with
+# repair aiming 20% under it (24 scan-enable pins up to 343 ps in r17), so
+# repair aims 30% under the limits
+export SLEW_MARGIN = 30
 export CAP_MARGIN  = 10
 
 export PRE_GLOBAL_ROUTE_TCL = $(FXT_FLOW)/pre_grt.tcl
