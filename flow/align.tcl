@@ -315,6 +315,28 @@ proc align_clock {root_net {block_latency 0.0} {subtrees 0} {tolerance 10.0}} {
     [llength $groups] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
 
+# The regional gates' clock pins must stand within 30 ps of each other, and
+# the alignment above reaches each region's registers to about one stage.
+# Each gate that lags the latest by more than half a stage gets the stages
+# that it lacks ahead of its clock pin.
+proc align_gate_pins {gate_names} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set arrivals [lmap name $gate_names {get_property [get_pins $name/CLK] arrival_max_rise}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set added 0
+  foreach name $gate_names arrival $arrivals {
+    set count [expr {int(($latest - $arrival) / 22.0 + 0.5)}]
+    if {!$count} { continue }
+    align_chain [list [[$block findInst $name] findITerm CLK]] $count
+    incr added $count
+  }
+  estimate_parasitics -placement
+  set arrivals [lmap name $gate_names {get_property [get_pins $name/CLK] arrival_max_rise}]
+  utl::info FLW 982 [format "regional gates: %d buffers ahead, clock pins %.1f to %.1f ps" $added \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 if {![info exists ::align_index]} {
   set ::align_index 0
 }

@@ -80,6 +80,13 @@ source $::env(FXT_ROOT)/flow/align.tcl
 align_split_leaves
 if {[info exists ::trunk_block_latency]} {
   align_clock [[$block findBTerm core_clk] getNet] [expr {1.05 * $::trunk_block_latency}] 1
+  set regional_gates {}
+  foreach gate $::trunk_gates {
+    if {[string match u_member_gate* [dict get $gate name]]} {
+      lappend regional_gates [dict get $gate name]
+    }
+  }
+  align_gate_pins $regional_gates
 } else {
   align_clock [[$block findBTerm core_clk] getNet]
 }
