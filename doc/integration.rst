@@ -68,10 +68,14 @@ The minimum external delay is 0 on every input. No port reaches another port
 through logic inside the block. The ``core_clk`` budgets count from the mean
 clock arrival at the block's registers, and the port registers are balanced
 with the other leaves of the top, as stated in the Gimli-FXT specification,
-section 5.3. The member inputs count from ``rx_clk<k>`` at the block's pin,
-because the block has no register of its own on them before the partition.
-The partition delays them for hold itself, so ``rx_data<k>`` and
-``rx_valid<k>`` may change at the ``rx_clk<k>`` edge at the pin.
+section 5.3. The latest member input counts from the mean arrival of
+``rx_clk<k>`` at the partition's registers, and the earliest from the
+``rx_clk<k>`` edge at the block's pin. So ``rx_data<k>`` and ``rx_valid<k>``
+may change at the edge at the pin, and the partition delays them for hold
+itself. The top's own sign-off reads the partition by its abstract, which
+shows no register behind the pin, and so counts the latest input from the
+pin as well, about 260 ps earlier at SS. The flat timing of the routed
+hierarchy checks the latest input against the registers' mean.
 
 In scan shift every clock runs at 100 MHz (10 ns), ``scan_en`` is held at 1
 and the resets are held inactive. The scan inputs and outputs have 300 ps

@@ -403,12 +403,15 @@ this. The port registers are balanced with the other top leaves, so no offset
 is planned for them, and the sign-off holds them within 30 ps of the mean
 arrival at every corner.
 
-The member inputs have a minimum input delay of 0 against the mean arrival at
-the partition's input registers. Their hold margin is the port buffer and wire
-delay less the register's hold time, the 10 ps of hold uncertainty and the
-spread of the recovered-clock leaves around their mean. At the first placement
-of both levels, with ideal clocks, the partition's worst rx_clk hold slack was
-+29 ps before any hold repair (run record "Both levels placed").
+The member inputs' maximum input delay of 500 ps counts from the mean
+arrival of ``rx_clk`` at the partition's registers, and their minimum of 0
+from the ``rx_clk`` edge at the block's pin, which comes about 260 ps earlier
+at SS. The partition therefore delays its inputs for hold itself, and the
+delay cells and the input path must fit in 1280 - 540 - 40 = 700 ps after
+the mean arrival, where 540 ps includes the top's port buffer and wire. The
+partition's constraints give the latest input as a delay from the pin, 540 ps
+plus the mean arrival, because OpenSTA keeps one reference for both bounds of
+a port.
 
 5.4  Skew budgets
 -----------------
@@ -614,7 +617,9 @@ Partition east        ``core_*``, ``rd_*``, ``cnt_*``, ``cfg_*``,       966    7
 The densest rows are the west edges, where 531 pins on M4 alone give one pin
 per 146 nm, about three M4 tracks. The partition's east edge has 966 pins on
 77.5 um, which over M4 and M6 is one pin per 160 nm on each layer, or three
-M4 tracks and two and a half M6 tracks.
+M4 tracks and two and a half M6 tracks. The partition's pins reach 0.384 um
+into its outline, twice the top's, so that the top's router can land wires
+and vias on them clear of the partition's full-layer obstruction.
 
 
 7  Power plan
@@ -623,7 +628,11 @@ M4 tracks and two and a half M6 tracks.
 The partition grid has M1 and M2 rails and M5 and M6 straps, and its supply
 pins are on M6. The top adds M7 straps over the whole block, joined to the
 partitions' M6 pins, and its supply pins are on M7. The block is fed where the
-chip's M8 straps cross the block's M7 straps.
+chip's M8 straps cross the block's M7 straps. The top's M7 straps stand in
+VSS and VDD pairs at a 5.4 um pitch, and one pair is centred on the
+partitions' vertical centre line (x = 94.122 um), because the drop analysis
+draws each partition's current at its centre and carries it along the
+partition's M6 pins to the nearest straps.
 
 The static IR-drop limit of 3% per rail is shared out between the levels,
 because their drops add. The partition takes 1% (7 mV at 0.70 V) and the top
