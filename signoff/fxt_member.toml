@@ -66,8 +66,15 @@ input_ns = [0.0, 0.54]
 against  = "pin"
 
 [[timing.port]]
-name     = ["rd_run", "rd_req", "cfg_*", "cnt_req"]
+name     = ["rd_run", "rd_req", "cfg_start_level*", "cfg_alarm_level*"]
 input_ns = [0.0, 0.6]
+
+# The handshake inputs reach only recovered-clock registers, under a crossing
+# bound that ignores clock latency
+[[timing.port]]
+name     = ["cfg_req", "cfg_slot_map*", "cfg_reps*", "cnt_req"]
+input_ns = [0.0, 0.6]
+against  = "pin"
 
 [[timing.port]]
 name      = ["rd_present", "rd_data*", "rd_tag*"]

@@ -126,9 +126,13 @@ set_output_delay {*}$core_outside -min 0   $read_status
 # Commit and snapshot handshakes (east edge)
 # =============================================================================
 
+# The handshake inputs reach recovered-clock registers alone, under the
+# crossing bound below, which ignores clock latency. They count from core_clk
+# at the pin, because a reference to the core_clk registers' mean would add
+# that tree's latency (about 270 ps at SS) to the bound.
 set handshake_inputs [get_ports {cfg_req cfg_slot_map[*] cfg_reps[*] cnt_req}]
-set_input_delay {*}$core_outside -max 600 $handshake_inputs
-set_input_delay {*}$core_outside -min 0   $handshake_inputs
+set_input_delay -clock core_clk -max 600 $handshake_inputs
+set_input_delay -clock core_clk -min 0   $handshake_inputs
 
 set write_status [get_ports {cfg_ack cnt_ack cnt_data[*] sts_ready sts_clk_toggle
                              sts_oh_lock[*] sts_mf_lock[*] sts_cal[*]
