@@ -1,0 +1,98 @@
+===============================================
+r18  Both levels rebuilt on consistent budgets
+===============================================
+
+Both levels were built again from synthesis on eight threads, with the
+changes that the r16 and r17 sign-off runs and the r17 flat timing called
+for. The RTL is unchanged.
+
+==================================  =================================================
+Change                              Cause
+==================================  =================================================
+Partition member inputs: latest     The flat run counted the top's 500 ps from the
+arrival 540 ps after the rx_clk     partition registers' mean arrival, 262 ps after
+registers' mean, earliest 0 ps      the pin, while the partition counted both bounds
+at the pin                          from the pin, and its hold cells filled the
+                                    difference (-260.5 ps flat, r17)
+Partition handshake inputs count    They reach only rx_clk registers under a crossing
+from core_clk at the pin            bound that ignores clock latency, and the mean
+                                    reference added 274 ps to it (reps_load -26 ps at
+                                    global route in a first build of this run)
+Partition pins 0.384 um deep        One M6 short at a partition pin's inner end in
+                                    r10 and in r17
+Repair 30% under the slew limits    Routed slews 334 ps (partition) and 343 ps (top
+                                    scan enable) against 320 ps, with repair aiming
+                                    20% under
+Top M7 pair centred on the          The drop analysis draws each partition's current
+partitions' centre line             at its centre, 1.43 um from the nearest VDD strap
+                                    and 0.76 um from the nearest VSS strap (2.21% and
+                                    1.79%, r17)
+Regional gates get equal chains     The alignment put one stage more ahead of the
+                                    south gates than the north ones (35.1 ps, r17)
+Plan: register windows 20 ps        r17's routed table, and the partition's latency
+earlier, partition latency 230 ps   measured on this run's routed partition
+==================================  =================================================
+
+OpenSTA keeps one reference pin for both bounds of an input delay: a second
+``set_input_delay -add_delay`` with ``-reference_pin`` moved the existing
+minimum to that pin as well. So the partition's latest member input is given
+as a delay from the pin, 540 ps plus ``mean_clock_arrival rx_clk`` (259 ps
+on the r16 database, which then missed by 256 ps as expected).
+
+Partition
+=========
+
+A first build with the member-input change alone reached global routing
+with the held ``cfg_reps`` compare into ``reps_load`` at -26.0 ps: its input
+delay of 600 ps counted from the ``core_clk`` registers' mean (274 ps), under
+a 1000 ps crossing bound that ignores clock latency. None of the handshake
+inputs reaches a ``core_clk`` register (``report_checks -to [get_clocks
+core_clk]`` found no path), so they now count from ``core_clk`` at the pin,
+and the sign-off entry for them reads ``against = "pin"``. That build was
+stopped in detailed routing and the partition built again.
+
+The tree step placed 2,675 hold buffers and global routing 2 more (7,209 and
+179 in r16). Global routing ended at +25.2 ps of setup with
+the flow's margin. Detailed routing took 31 minutes and ended with no
+violation. The partition's clock alignment ended 28 ps later than in r14,
+its latest groups being the register files' clock pins::
+
+    [INFO FLW-0979] latest: registers clknet_regfile_16 of 1 sinks at 265.1 ps
+    [INFO FLW-0976] core_clk aligned: 43 groups, means 255.2 to 277.5 ps
+
+The ECO stage swapped flavours only::
+
+    before worst slack max -17.0 (max, both corners)
+    before worst slack min -0.3 (min, both corners)
+    setup round 0: 238 cells swapped faster
+    hold round 0: 2 cells swapped slower
+    after worst slack max 0.2 (max, both corners)
+    after worst slack min 1.5 (min, both corners)
+
+Its sign-off run failed only on its pending row, which had nothing left
+under it, and on the record's wire length (2.4% under r16's). The row was
+removed and the run repeated with ``--record``::
+
+    PASS  electrical   slew/func/SS: 0 pins over; worst _35560_/A 0.2862 ns (at most 0.32)
+    PASS  ir           drop/VSS: 0.82157 % (at most 1); drop/VDD: 0.79229 % (at most 1)
+    SIGNOFF PASS fxt_member: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The partition's figures against r16 are given in the next table.
+
+=============================  ===========  ===========
+Figure                         r16          r18
+=============================  ===========  ===========
+Setup, worst (SS)              +2.8 ps      +16.6 ps
+Hold, worst (FF)               +5.9 ps      +1.5 ps
+Data slew, worst (SS)          334.3 ps     286.2 ps
+Clock slew (TT)                40.2 ps      35.6 ps
+Static drop, VSS / VDD         0.62 / 0.64  0.82 / 0.79 %
+Cell area                      5,451.2 um2  5,416.1 um2
+Hold buffers, tree and route   7,388        2,677
+Verdict                        FAIL, 27     PASS, 28
+=============================  ===========  ===========
+
+The routed partition's own latency, with extracted parasitics, a 45 ps slew
+at its pins and no driving cell, is 229.9 ps for ``core_clk`` and 233.9 ps
+for ``rx_clk`` at SS, and 144.7 ps and 148.9 ps at FF. The trunk plan took
+230 ps and 145 ps before the top's tree.
