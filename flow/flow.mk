@@ -189,6 +189,8 @@ top-final: top-route
 # database and GDS are what sign-off reads. It reruns when the database or
 # its script changes in content.
 TOP_ECO_RESULTS = $(FXT_WORK)/results/asap7/gimli_fxt/eco
+# Hold target (ps) of the top's ECO above the flow's own timing
+TOP_ECO_HOLD_MARGIN = 8
 TOP_ECO_INPUTS  = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
                   $(FXT_ROOT)/flow/gimli_fxt/eco.tcl
 
@@ -196,14 +198,15 @@ TOP_ECO_INPUTS  = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RE
 
 top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS)
-	cat $(TOP_ECO_INPUTS) | sha256sum > $(TOP_ECO_RESULTS)/inputs.new
+	{ cat $(TOP_ECO_INPUTS); echo $(TOP_ECO_HOLD_MARGIN); } | sha256sum > $(TOP_ECO_RESULTS)/inputs.new
 	if ! cmp -s $(TOP_ECO_RESULTS)/inputs.new $(TOP_ECO_RESULTS)/inputs.sha256 \
 	    || [ ! -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
 	  rm -f $(TOP_ECO_RESULTS)/inputs.sha256 $(TOP_ECO_RESULTS)/6_* && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb && \
 	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc && \
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef && \
-	  $(TOP) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_eco run RUN_SCRIPT=$(FXT_ROOT)/flow/gimli_fxt/eco.tcl && \
+	  $(TOP) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_eco FXT_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    run RUN_SCRIPT=$(FXT_ROOT)/flow/gimli_fxt/eco.tcl && \
 	  $(TOP) FLOW_VARIANT=eco do-6_report do-gds && \
 	  mkdir -p $(FXT_WORK)/reports/asap7/gimli_fxt/eco && \
 	  cp $(TOP_REPORTS)/scan_chains.txt $(FXT_WORK)/reports/asap7/gimli_fxt/eco/ && \

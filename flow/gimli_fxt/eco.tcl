@@ -96,9 +96,9 @@ puts $report "clock buffers swapped to SLVT: $swapped"
 
 # Cells of the failing paths, collected before any swap, since a swap
 # leaves the paths found before it unreadable
-proc eco_failing_cells {side} {
+proc eco_failing_cells {side {slack_max 0}} {
   set cells {}
-  foreach path [find_timing_paths -path_delay $side -group_path_count 200 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 200 -slack_max $slack_max] {
     set path_cells [eco_path_cells $path]
 
     # A hold miss with no cell between its flops slows the launching flop
@@ -152,18 +152,37 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$swapped} { break }
 }
 
-# Hold: each cell on a failing path goes one flavour slower, and is set back
-# if that costs setup anywhere
+# Worst setup slack at the outputs of a cell; an unknown pin counts as a miss
+proc eco_setup_at {inst} {
+  set cell [get_cells -quiet [$inst getName]]
+  if {$cell eq ""} { return -1e30 }
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+
+# Hold: each cell on a path under the target goes one flavour slower, and is
+# set back if that costs setup at its outputs or anywhere. The top asks for
+# a margin (FXT_ECO_HOLD_MARGIN, ps), because sign-off's own extraction put
+# its worst hold 6.4 ps under this session's (r18).
+set hold_target 0.0
+if {[info exists ::env(FXT_ECO_HOLD_MARGIN)]} {
+  set hold_target $::env(FXT_ECO_HOLD_MARGIN)
+}
 for {set round 0} {$round < 4} {incr round} {
   set swapped 0
-  foreach inst [eco_failing_cells min] {
+  foreach inst [eco_failing_cells min $hold_target] {
     set master [[$inst getMaster] getName]
     set flavour [eco_flavour $master]
     set slower [dict get {SL L L R R R} $flavour]
     if {$slower eq $flavour} { continue }
     set setup_before [sta::worst_slack_cmd max]
+    set local_before [eco_setup_at $inst]
     if {![eco_swap $inst $slower]} { continue }
-    if {[sta::worst_slack_cmd max] < min(0.0, $setup_before)} {
+    if {[sta::worst_slack_cmd max] < min(0.0, $setup_before)
+        || [eco_setup_at $inst] < min(0.0, $local_before)} {
       $inst swapMaster [[ord::get_db] findMaster $master]
       puts $report "  [$inst getName] back to $master for setup"
       continue
