@@ -189,8 +189,9 @@ top-final: top-route
 # database and GDS are what sign-off reads. It reruns when the database or
 # its script changes in content.
 TOP_ECO_RESULTS = $(FXT_WORK)/results/asap7/gimli_fxt/eco
-# Hold target (ps) of the top's ECO above the flow's own timing
-TOP_ECO_HOLD_MARGIN = 8
+# Hold target (ps) of the top's ECO above the flow's own timing, and the
+# setup slack that its hold swaps keep
+TOP_ECO_HOLD_MARGIN = 15
 TOP_ECO_INPUTS  = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
                   $(FXT_ROOT)/flow/gimli_fxt/eco.tcl
 

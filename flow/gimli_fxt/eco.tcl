@@ -164,12 +164,16 @@ proc eco_setup_at {inst} {
 }
 
 # Hold: each cell on a path under the target goes one flavour slower, and is
-# set back if that costs setup at its outputs or anywhere. The top asks for
-# a margin (FXT_ECO_HOLD_MARGIN, ps), because sign-off's own extraction put
-# its worst hold 6.4 ps under this session's (r18).
+# set back if that costs setup anywhere, or takes its outputs under the
+# setup guard. The top asks for a margin (FXT_ECO_HOLD_MARGIN, ps), because
+# sign-off times each corner alone and references its port budgets to
+# another register than this two-corner session does. Its worst hold came
+# 6.4 ps under this session's, on a port path (r18).
 set hold_target 0.0
+set setup_guard 0.0
 if {[info exists ::env(FXT_ECO_HOLD_MARGIN)]} {
   set hold_target $::env(FXT_ECO_HOLD_MARGIN)
+  set setup_guard $::env(FXT_ECO_HOLD_MARGIN)
 }
 for {set round 0} {$round < 4} {incr round} {
   set swapped 0
@@ -182,7 +186,7 @@ for {set round 0} {$round < 4} {incr round} {
     set local_before [eco_setup_at $inst]
     if {![eco_swap $inst $slower]} { continue }
     if {[sta::worst_slack_cmd max] < min(0.0, $setup_before)
-        || [eco_setup_at $inst] < min(0.0, $local_before)} {
+        || [eco_setup_at $inst] < min($setup_guard, $local_before)} {
       $inst swapMaster [[ord::get_db] findMaster $master]
       puts $report "  [$inst getName] back to $master for setup"
       continue
