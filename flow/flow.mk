@@ -192,8 +192,9 @@ TOP_ECO_RESULTS = $(FXT_WORK)/results/asap7/gimli_fxt/eco
 # Hold target (ps) of the top's ECO above the flow's own timing, and the
 # setup slack that its hold swaps keep
 TOP_ECO_HOLD_MARGIN = 15
-TOP_ECO_INPUTS  = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef \
-                  $(FXT_ROOT)/flow/gimli_fxt/eco.tcl
+TOP_ECO_INPUTS  = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+                  $(FXT_ROOT)/flow/gimli_fxt/eco.tcl $(FXT_ROOT)/constraints/gimli_fxt/flow.sdc \
+                  $(FXT_ROOT)/constraints/gimli_fxt/common.tcl
 
 .PHONY: top-eco
 
@@ -204,9 +205,9 @@ top-eco: top-final
 	    || [ ! -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
 	  rm -f $(TOP_ECO_RESULTS)/inputs.sha256 $(TOP_ECO_RESULTS)/6_* && \
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb && \
-	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc && \
+	  cp $(FXT_ROOT)/constraints/gimli_fxt/flow.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc && \
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef && \
-	  $(TOP) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_eco FXT_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(TOP) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_eco FXT_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FXT_ECO_FRESH_SDC=1 \
 	    run RUN_SCRIPT=$(FXT_ROOT)/flow/gimli_fxt/eco.tcl && \
 	  $(TOP) FLOW_VARIANT=eco do-6_report do-gds && \
 	  mkdir -p $(FXT_WORK)/reports/asap7/gimli_fxt/eco && \

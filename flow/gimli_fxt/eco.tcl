@@ -28,6 +28,16 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
 }
 
+# The top reads its constraints afresh once the wires are annotated, so that
+# its port budgets count from the register nearest the routed tree's mean
+# arrival, as sign-off's do. The SDC that the flow wrote still names the
+# register nearest the mean of the tree step (_36306_ in r18, where sign-off
+# took _35257_ at FF).
+if {[info exists ::env(FXT_ECO_FRESH_SDC)]} {
+  set ::clock_tree_built 1
+  source $::env(FXT_SDC_DIR)/flow.sdc
+}
+
 proc eco_summary {label} {
   foreach side {max min} {
     sta::redirect_string_begin
