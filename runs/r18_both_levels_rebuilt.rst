@@ -96,3 +96,39 @@ The routed partition's own latency, with extracted parasitics, a 45 ps slew
 at its pins and no driving cell, is 229.9 ps for ``core_clk`` and 233.9 ps
 for ``rx_clk`` at SS, and 144.7 ps and 148.9 ps at FF. The trunk plan took
 230 ps and 145 ps before the top's tree.
+
+Top
+===
+
+The top was built from synthesis on the partition's r18 views. The tree
+step aligned 136 groups and found the regional gates level without any
+buffer of their own::
+
+    [INFO FLW-0976] core_clk aligned: 136 groups, means 507.1 to 532.3 ps
+    [INFO FLW-0982] regional gates: 0 buffers ahead, clock pins 234.0 to 235.6 ps
+
+It placed 3,831 hold buffers and global routing 116 more (4,081 and 139 in
+r17), with no overflow. Detailed routing reached no violation in seven
+iterations and 54 minutes (r17: stopped after 20 iterations and 70 minutes
+with 2 left).
+
+The first ECO swapped nothing: the flow's own timing, with both corners in
+one session, read its worst hold at +5.6 ps. Its sign-off run then met
+electrical, routing and the static drop, whose pending rows were removed,
+and missed hold by 0.75 ps at FF on four endpoints behind ``cfg_in_last``::
+
+    fail hold/func/FF: -0.000752 ns (at least 0), cfg_in_last to _34919_/D; 4 of 7664 endpoints miss, by 0.001598 ns in all
+
+Sign-off times each corner alone and counts the port budgets from the
+register nearest that corner's mean (``_35257_/CLK`` at 268.2 ps at FF),
+while the ECO session picks one register for both corners. The ECO's hold
+swaps therefore take a target above zero at the top (``TOP_ECO_HOLD_MARGIN``)
+and keep each swapped cell's outputs above the same setup slack. A target of
+8 ps swapped 31 cells and left the same four endpoints, and 15 ps was used
+for the final ECO.
+
+Two build faults showed on the way. ``make layout-check`` runs
+``member-final``, which wrote the partition's GDS again with a new date in
+its header, so the top's finish stage, which hashes that GDS, ran again.
+The ECO that followed started while its script was being edited and
+stopped on a Tcl error, so it was run again by hand.
