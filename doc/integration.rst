@@ -34,15 +34,15 @@ stopped, and it takes effect when the clock returns.
 
 
 The block's insertion delays, from its clock pins to its registers, are
-given in the next table (run "Top on the revised clock plan"). The chip's
-tree balances its own registers against these figures, since the block's
-port budgets count from them.
+given in the next table (run "Both levels rebuilt on consistent budgets").
+The chip's tree balances its own registers against these figures, since the
+block's port budgets count from them.
 
 ==============  ==============  ==============
 Clock           SS              FF
 ==============  ==============  ==============
-``core_clk``    449 to 506 ps   260 to 308 ps
-``rx_clk<k>``   247 to 298 ps   147 to 185 ps
+``core_clk``    461 to 510 ps   268 to 322 ps
+``rx_clk<k>``   253 to 300 ps   151 to 186 ps
 ==============  ==============  ==============
 
 
@@ -91,9 +91,10 @@ of external delay in both modes. They count from the mean arrival of
 The block's supply pins are its M7 straps. The chip feeds them where its M8
 straps, at a 20 um pitch, cross the block's M7 straps, so the block needs no
 M8 inside its outline. The static IR-drop share of the block is 3% per rail,
-of which the top takes 2% and each partition 1%. The latest sign-off runs
-measure 0.62% (VSS) and 0.64% (VDD) in the partition and 2.21% (VDD) in the
-top, which misses its share, so the block's sum is 2.85% on VDD against 3%. The macro powers used for
+of which the top takes 2% and each partition 1%. The sign-off runs of run
+r18 measure 0.82% (VSS) and 0.79% (VDD) in the partition and 0.75% (VSS) and
+0.60% (VDD) in the top, so the block's sums are 1.57% on VSS and 1.39% on
+VDD against 3%. The macro powers used for
 the drop analysis are 1.2 mW for each of the 36 ``fakeregfile_64x64`` and
 0.8 mW for each of the two ``fakeram7_256x32``.
 

@@ -364,23 +364,26 @@ it for each region at both corners.
 ----------------------
 
 The planned windows are given in the next table, as earliest and latest
-arrival from the ``core_clk`` or ``rx_clk`` pin. The partition's own latency,
-measured on its routed database (run "Partition rebuilt with aligned clock
-groups"), is 188 to 210 ps at SS and 116 to 137 ps at FF from its pin, with a
-45 ps edge. The latest group sets the target of the alignment. In the
+arrival from the ``core_clk`` or ``rx_clk`` pin. The partition's own mean
+``core_clk`` latency, measured on its routed database (run "Both levels
+rebuilt on consistent budgets"), is 230 ps at SS and 145 ps at FF from its
+pin, with a 45 ps edge (199 ps and 122 ps in run "Partition rebuilt with
+aligned clock groups"). The latest group sets the target of the alignment. In the
 tree step of run "Top tree on the revised plan, legalization failed" that was
 a clock gate of the top whose 144 registers are spread over 272 um of the
 strip, at about 500 ps at SS, while the partitions came to about 415 ps. The
 partitions are therefore delayed ahead of their regional gates, whose pins
 move to about 245 ps. At FF the cells take about 0.55 to 0.65 of their SS
-delay.
+delay. After the routed table of run "Top on the revised clock plan" the
+register windows were moved 20 ps earlier, 100 ps wide as the skew limit,
+and the four regional gates get equal delay chains.
 
 ==============================  =====================  ============  ============  ========
 Region                          Sinks                  SS            FF            Limit
 ==============================  =====================  ============  ============  ========
 Regional gate pins              4 gates                200-290 ps    125-185 ps
-Partition core registers        650 flops, 9 macros    460-560 ps    255-360 ps    600 ps
-Top core registers              5,560 flops, 2 macros  460-560 ps    255-360 ps    600 ps
+Partition core registers        650 flops, 9 macros    440-540 ps    245-345 ps    600 ps
+Top core registers              5,560 flops, 2 macros  440-540 ps    245-345 ps    600 ps
 Partition recovered clock       6,400 flops, 9 macros  230-320 ps    135-200 ps    350 ps
 ==============================  =====================  ============  ============  ========
 
@@ -445,26 +448,27 @@ at both corners with the offset that each corner delivers.
 5.6  Routed clock table
 -----------------------
 
-The routed top of run "Top on the revised clock plan" gives the arrivals in
-the next table, as the mean of early and late arrival at each sink from the
-clock pin, read by the project's clock table on the sign-off extraction.
+The routed top of run "Both levels rebuilt on consistent budgets" (r18) gives
+the arrivals in the next table, as the mean of early and late arrival at each
+sink from the clock pin, read by the project's clock table on the sign-off
+extraction. The plan's windows are those of section 5.2.
 
 ==============================  ===============  ===============  ==================
 Region                          SS (ps)          FF (ps)          Against the plan
 ==============================  ===============  ===============  ==================
-Regional gate pins              214.8-249.9      132.2-153.4      inside, spread
-                                                                  35.1 ps at SS
-Partition core registers        457.9-506.2      272.8-306.1      two partitions
-                                                                  start 2 ps early
-Top core registers              449.4-502.2      259.8-307.6      starts 11 ps early
-Partition recovered clock       246.9-297.8      146.5-185.0      inside
+Regional gate pins              206.9-210.1      127.9-130.5      inside, spread
+                                                                  3.1 ps at SS
+Partition core registers        465.7-495.6      277.5-317.1      inside
+Top core registers              460.7-510.3      267.8-322.1      inside
+Partition recovered clock       252.9-300.0      150.6-185.9      inside
 ==============================  ===============  ===============  ==================
 
-``core_clk`` insertion is 506.2 ps at SS and 307.6 ps at FF, and its skew
-across top and partitions 56.7 ps at SS and 47.7 ps at FF. The regional gates
-miss their 30 ps spread at SS, because the alignment put one more stage
-ahead of the two southern gates than the two northern ones. Every gate enable
-meets setup (at least +368.6 ps at SS) and hold (at least +186.7 ps at FF).
+``core_clk`` insertion is 510.3 ps at SS and 322.1 ps at FF, and its skew
+across top and partitions 49.6 ps at SS and 54.3 ps at FF. The regional gates'
+clock pins stand within 3.1 ps of each other at SS and 2.6 ps at FF. Every
+gate enable meets setup (at least +334.6 ps at SS) and hold (at least
++178.4 ps at FF). The enable offset, from the gates' window to the registers'
+window, is about 270 ps at SS and 160 ps at FF in this run.
 
 5.7  Timing at first placement
 ------------------------------

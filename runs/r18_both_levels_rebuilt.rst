@@ -132,3 +132,62 @@ Two build faults showed on the way. ``make layout-check`` runs
 its header, so the top's finish stage, which hashes that GDS, ran again.
 The ECO that followed started while its script was being edited and
 stopped on a Tcl error, so it was run again by hand.
+
+The 15 ps target still left ``cfg_in_last`` alone: the SDC that the flow
+wrote at the tree step references the top's input budgets to ``_36306_/CLK``,
+which the ECO session kept, so that session read the path well above 15 ps.
+The ECO now reads the flow SDC afresh once the SPEF is in, as the tree step
+does, and then read its worst hold at +1.3 ps::
+
+    before worst slack min 1.3 (min, both corners)
+    hold round 0: 133 cells swapped slower
+    hold round 1: 74 cells swapped slower
+    hold round 2: 8 cells swapped slower
+    after worst slack min 5.3 (min, both corners)
+      input112 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R
+
+Its sign-off run, with ``--record``, passed every check of the design and
+failed two of bookkeeping. ``levels`` found the partition's GDS unjudged,
+since ``make layout-check`` had written it again (above), and ``record``
+found the pending row for the top's first row, which this run wrote::
+
+    PASS  slack        39 of 39 items passed
+    PASS  ir           drop/VSS: 0.74614 % (at most 2); drop/VDD: 0.59986 % (at most 2)
+    PASS  clocks       slew/func/TT: 44.689 ps (at most 60)
+    SIGNOFF FAIL gimli_fxt (not signed off): 28 passed; failed: levels, record
+
+The partition was then signed off again on its present GDS with the release
+bars (``SIGNOFF PASS fxt_member: 29 passed``). A top run with the release bars
+that started while that run was still going found no judged partition GDS
+either, and passed every other check (29 passed). The top's release run was
+started again once the partition's had ended.
+
+The top's figures against r17 are given in the next table.
+
+=============================  ===============  ===============
+Figure                         r17              r18
+=============================  ===============  ===============
+Setup, worst (SS)              +4.8 ps          +9.8 ps
+Hold, worst (FF)               +1.6 ps          +3.3 ps
+Data slew, worst (SS)          342.7 ps         303.4 ps
+Clock slew (TT)                met              44.7 ps
+Static drop, VSS / VDD         met / 2.21 %     0.75 / 0.60 %
+Router shorts                  1                0
+Hold buffers, tree and route   4,220            3,947
+Cell area, without partitions  4,695.1 um2      4,660.8 um2
+Verdict                        FAIL, 21         see below
+=============================  ===============  ===============
+
+Project checks
+==============
+
+Flat timing of the routed hierarchy passed at both corners and in both
+modes (``FLAT TIMING PASS``): ``core_clk`` setup +6.7 ps and ``rx_clk`` setup
++12.2 ps at SS, where r17 missed the member inputs by 260.5 ps, and hold
++4.6 ps at FF. The clock table passed (``CLOCK TABLE PASS``), with the
+figures of the specification's section 5.6: ``core_clk`` insertion 510.3 ps
+and skew 49.6 ps at SS, regional gate clock pins 3.1 ps apart at SS and
+2.6 ps at FF, and every region inside its window. The layout check passed on
+both final databases, the scan shift passed through all 38 chains
+(``SCAN SHIFT PASS  38 chains, 3264 cycles``) and the four-state simulation
+passed (``FOURSTATE PASS``).

@@ -16,6 +16,8 @@ r10  gimli_fxt   sign-off   -11.7 SS               -29.1     -10.9 FF   0       
 r14  fxt_member  sign-off   +10.9 SS               0         +7.4 FF    0         0    5,234 + 2,107
 r16  fxt_member  sign-off   +2.8 SS                0         +5.9 FF    0         0    5,451 + 2,107
 r17  gimli_fxt   sign-off   +4.8 SS                0         +1.6       0         1    4,695 + 55,937
+r18  fxt_member  sign-off   +16.6 SS               0         +1.5 FF    0         0    5,416 + 2,107
+r18  gimli_fxt   sign-off   +9.8 SS                0         +3.3 FF    0         0    4,661 + 55,937
 ===  ==========  =========  =====================  ========  =========  ========  ===  ==========================
 
 The testbench and sign-off runs that decided something are recorded too:
@@ -29,7 +31,8 @@ router's short that sign-off found.
 Record r13 measures ``core_clk``'s entry into the partitions on the r10
 outputs, and r15 is the top's tree step on the revised clock plan, which
 failed legalization and kept nothing. The r16 row gives the sign-off of the
-partition after its ECO.
+partition after its ECO. The r18 rows give the sign-off of both levels
+after the rebuild on consistent budgets, the top's after its fourth ECO.
 
 Record r12 compares the cell counts of the partition synthesized with
 ``TRACKERS`` = 2, 3 and 4. It stops at synthesis, so it has no row.
