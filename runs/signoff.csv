@@ -26,7 +26,7 @@ gimli_fxt,exceptions,12
 gimli_fxt,hold_slack_ns,0.003293
 gimli_fxt,max_delays_ns,11
 gimli_fxt,period_ns,1
-gimli_fxt,power_mw,25.5183
+gimli_fxt,power_mw,318.337
 gimli_fxt,setup_slack_ns,0.009836
 gimli_fxt,synth_cells,21365
 gimli_fxt,timed_endpoints,25405
