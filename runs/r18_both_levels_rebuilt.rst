@@ -175,7 +175,7 @@ Static drop, VSS / VDD         met / 2.21 %     0.75 / 0.60 %
 Router shorts                  1                0
 Hold buffers, tree and route   4,220            3,947
 Cell area, without partitions  4,695.1 um2      4,660.8 um2
-Verdict                        FAIL, 21         see below
+Verdict                        FAIL, 21         PASS, 30
 =============================  ===============  ===============
 
 Project checks
@@ -191,3 +191,33 @@ and skew 49.6 ps at SS, regional gate clock pins 3.1 ps apart at SS and
 both final databases, the scan shift passed through all 38 chains
 (``SCAN SHIFT PASS  38 chains, 3264 cycles``) and the four-state simulation
 passed (``FOURSTATE PASS``).
+
+Release runs
+============
+
+Both levels were then run with the release bars. The partition passed::
+
+    SIGNOFF PASS fxt_member: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's first release run started while the partition's was still going
+and failed ``levels`` as above, with 29 passed. The second found the
+partition's passing run and failed ``record`` alone::
+
+    fail power_mw: 318.34, recorded as 25.518 (within 0.51)
+
+The top's row had been written by a run in which the partition had no
+passing run, so the four partition copies' power (73.2 mW each) was not
+counted. ``--release`` refuses ``--record`` ("CI and releases compare figures
+with the record; write it in a run of your own"), so the power was recorded
+by ``signoff run --only power,levels,record --record`` and the release run
+repeated::
+
+    SIGNOFF PASS gimli_fxt: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` then wrote the 22 views of both levels and their manifest
+at commit 2a564e1.
+
+Nothing was left unchecked among the sign-off checks. The release was not
+built by one ``make signoff`` from a clean checkout: the make targets that
+it runs were run one by one in this build folder, and the top's ECO ran
+again each time its script changed.

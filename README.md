@@ -12,76 +12,64 @@ elastic buffer.
 
 ![Routed top level](runs/gimli_fxt_routed.png)
 
-The picture shows the routed top level after its ECO (run r17): the four partitions on the
-west, drawn as their abstracts, the trunk's branch buffers and the regional
-gates in the channels beside their `core_clk` pins, and the routed top strip
-on the east with the two schedule RAMs at mid-east.
+The picture shows the routed top level after its ECO (run r18): the four
+partitions on the west, drawn as their abstracts, the trunk's branch buffers
+and the regional gates in the channels beside their `core_clk` pins, and the
+routed top strip on the east with the two schedule RAMs at mid-east.
 
 ## Status
 
-Neither level is signed off. The partition `fxt_member` was rebuilt twice in
-this pass, to align its clock groups (record r14) and to hold its member and
-scan inputs itself (record r16), and its timing ECO closed setup and hold.
-Its whole sign-off run ends `SIGNOFF FAIL` with 27 checks passed and one
-failed: one data pin at 334.3 ps of slew at SS against the 320 ps limit
-(record r16). The partition passed whole sign-off before these rebuilds
-(record r08).
+This is release 1.0 (`doc/release.rst`). Both levels are signed off. The
+partition `fxt_member` and the top level `gimli_fxt` were built again from
+synthesis in run r18, each with its timing ECO, and the installed `signoff`
+command gives `SIGNOFF PASS` on both: the partition with 29 checks passed
+and the top with 30, both with the release bars (`signoff run --release`). The project's own checks pass on the same
+databases: flat timing of the routed hierarchy, the clock table, the layout
+check of both levels, the scan shift through all 38 chains and the
+four-state simulation. Nothing stands in `signoff/pending`.
 
-The top level `gimli_fxt` was rebuilt on the revised clock plan and the
-final partition views, routed, and closed by its ECO stage (record r17). Its
-whole sign-off run ends `SIGNOFF FAIL` with 21 checks passed: setup, hold,
-the partition's LEF, clock slew and port skew now pass, and scan-enable
-slew on 24 pins, a VDD drop of 2.21% against 2%, one router short at a
-partition pin edge, a stale crossing entry (since removed) and the
-partition's own result remain. The clock table meets the insertion and skew
-limits at both corners, and misses the 30 ps spread of the regional gates
-at SS (35.1 ps). Flat timing meets `core_clk` and every hold, and misses
-`rx_clk` setup on the member inputs by 260.5 ps at SS, because the top's
-budget and the partition's count from different points (record r17). Every
-open item stands in `signoff/pending` with its figure.
-
-The RTL is frozen at commit 28197ea, and no change was asked for by the
-runs of this pass. The measured areas are given in the next table (sign-off
-figures of runs r16 and r17).
+The release was built by the make targets of `make signoff`, run in one
+build folder with every stage kept or run again on its inputs' content, and
+not by one `make signoff` from a clean checkout (record r18). The figures
+below come from the databases of commit c545bcb (flow, constraints and ECO),
+on the RTL of commit 28197ea, and the hand-off views were written at commit
+2a564e1, whose flow is the same. The measured areas are given in the next table.
 
 | Level | Cell area | Die area | Final utilization |
 |---|---|---|---|
-| `fxt_member` | 5,451.2 um2, with 9 register files of 2,106.7 um2 | 13,809 um2 (178.200 x 77.490 um) | 57.0% |
-| `gimli_fxt` | 4,695.1 um2 without the partitions | 87,736 um2 (250.344 x 350.460 um) | 70.1% with partitions and RAMs |
+| `fxt_member` | 5,416.1 um2, with 9 register files of 2,106.7 um2 | 13,809 um2 (178.200 x 77.490 um) | 56.7% |
+| `gimli_fxt` | 4,660.8 um2 without the partitions | 87,736 um2 (250.344 x 350.460 um) | 70.1% with partitions and RAMs |
 
 ## Targets and results
 
 The next table sets the specification's targets against the measured
-figures. Partition figures come from run r16 (flow and ECO of commit
-4d98659) and top figures from run r17 (flow of commit 55cd347 and its ECO
-stage). Both levels are on the RTL of commit 28197ea. Bench figures are from
-the sign-off bench check of each run.
+figures, all from run r18. Bench figures are from the sign-off bench check.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Line throughput | at least 12.5 Gblocks/s | 12.698 Gblocks/s | r17 |
-| Pull-to-data latency | at most 11 cycles | 8 cycles | r17 |
-| Setup, partition (sign-off) | met at SS and FF, both modes | +2.8 ps at SS | r16 |
-| Hold, partition (sign-off) | met at SS and FF, both modes | +5.9 ps at FF | r16 |
-| Data slew | at most 320 ps at SS | **334.3 ps** on 1 partition pin, **342.7 ps** on 24 top scan-enable pins | r16, r17 |
-| Setup, top (sign-off) | met | +4.8 ps at SS | r17 |
-| Hold, top (sign-off) | met | +1.6 ps | r17 |
-| Setup, flat hierarchy | met | `core_clk` +4.8 ps at SS, **`rx_clk` -260.5 ps** on 1,620 member inputs | r17 |
-| Hold, flat hierarchy | met at FF | +2.8 ps, every group | r17 |
-| `core_clk` insertion, every flop and macro | at most 600 ps | 506.2 ps at SS, 307.6 ps at FF | r17 |
-| `core_clk` skew, top and partitions | at most 100 ps | 56.7 ps at SS, 47.7 ps at FF | r17 |
-| Regional gate clock pins | within 30 ps | **35.1 ps at SS**, 21.2 ps at FF | r17 |
-| Gate enables | met at SS and FF, no exception | setup +368.6 ps at SS, hold +186.7 ps at FF worst | r17 |
-| `rx_clk` insertion and skew | 350 ps, 80 ps | 297.8 ps, 50.6 ps at SS | r17 |
-| Clock slew | at most 60 ps at TT | 40.2 ps partition, top met | r16, r17 |
-| Static IR drop | 1% partition, 2% top | 0.64% partition, **2.21% top** on VDD (VSS met) | r16, r17 |
-| DRC, LVS | clean | both levels LVS and DRC clean, **1 router short** on M6 at a partition pin edge | r16, r17 |
-| Partition utilization | 54% | 54.0% projected, 57.0% final | r16 |
-| Channels | at most 12 um | 9.87 to 10.06 um | r17 |
-| SLVT share | at most 32% of instances | 4.4% partition, 3.2% top | r16, r17 |
-| Scan chains | at most 1,000 flops, one domain | 8 a partition, 6 in the top, all 38 shift on the routed netlists | r17 |
-| Coverage | at least 90% of lines and branches | 99.1% / 98.7% partition, 99.2% / 98.5% top | r16, r17 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 100% / 100% partition, 90% / 100% top | r16, r17 |
+| Target | Limit | Measured |
+|---|---|---|
+| Line throughput | at least 12.5 Gblocks/s | 12.698 Gblocks/s |
+| Pull-to-data latency | at most 11 cycles | 8 cycles |
+| Setup, partition (sign-off) | met at SS and FF, both modes | +16.6 ps at SS |
+| Hold, partition (sign-off) | met at SS and FF, both modes | +1.5 ps at FF |
+| Setup, top (sign-off) | met | +9.8 ps at SS |
+| Hold, top (sign-off) | met | +3.3 ps at FF |
+| Setup, flat hierarchy | met | `core_clk` +6.7 ps, `rx_clk` +12.2 ps at SS |
+| Hold, flat hierarchy | met at FF | +4.6 ps |
+| Data slew | at most 320 ps | 286.2 ps partition, 303.4 ps top |
+| `core_clk` insertion, every flop and macro | at most 600 ps | 510.3 ps at SS, 322.1 ps at FF |
+| `core_clk` skew, top and partitions | at most 100 ps | 49.6 ps at SS, 54.3 ps at FF |
+| Regional gate clock pins | within 30 ps | 3.1 ps at SS, 2.6 ps at FF |
+| Gate enables | met at SS and FF, no exception | setup +334.6 ps at SS, hold +178.4 ps at FF worst |
+| `rx_clk` insertion and skew | 350 ps, 80 ps | 300.0 ps, 46.6 ps at SS |
+| Clock slew | at most 60 ps at TT | 35.6 ps partition, 44.7 ps top |
+| Static IR drop | 1% partition, 2% top, 3% per rail in all | 0.82% / 0.79% partition, 0.75% / 0.60% top (VSS / VDD), sums 1.57% / 1.39% |
+| DRC, LVS | clean | both levels clean |
+| Partition utilization | 54% | 54.0% projected, 56.7% final |
+| Channels | at most 12 um | 9.87 to 10.06 um |
+| SLVT share | at most 32% of instances | 4.6% partition, 3.2% top |
+| Scan chains | at most 1,000 flops, one domain | 8 a partition, 6 in the top, all 38 shift on the routed netlists |
+| Coverage | at least 90% of lines and branches | 99.1% / 98.7% partition, 99.2% / 98.5% top |
+| Mutants | 26 of 30, 14 of 20 in control logic | 100% / 100% partition, 90% / 100% top |
 
 The overhead trackers are built with `TRACKERS` = 4, one for each lane pair.
 Synthesis gives 27,036, 27,354 and 27,712 partition cells at 2, 3 and 4
@@ -90,24 +78,30 @@ fixed at RTL freeze, before these counts were taken.
 
 ## Open items
 
-- Flat timing: the top's locked `rx_data` budget counts from the mean
-  arrival of the partition registers that take it, and the partition now
-  delays its inputs for a launch at its pin, so the flat run misses by
-  260.5 ps at SS. Both must count from the same point (record r17).
-- The regional gates' clock pins are 35.1 ps apart at SS against 30, since
-  the alignment's chains ahead of the south and north gates differ by one
-  stage. The top's registers and two partitions start up to 11 ps before
-  the plan's window (record r17).
-- Scan-enable slew at the top (24 pins), one data pin in the partition, a
-  VDD drop of 2.21% at the top, and one router short at a partition pin
-  edge (records r16, r17).
-- The alignment's target at the top is set by one clock gate whose 144
-  registers spread over 272 um of the strip, about 500 ps at SS.
-- The stamps of the partition's earlier stages were dropped by a run at
-  another thread count (record r16), so the partition's next make run in
-  this build folder starts from synthesis.
-- The top's three mutant survivors are explained in record r04. The
-  partition has none since record r11.
+Nothing is pending. The weaknesses below are listed in the release notes too.
+
+- The top's own sign-off reads the partitions by their abstracts and so
+  counts the latest member input from the partition pin, about 260 ps
+  earlier than the registers' mean. Flat timing holds those inputs (+12.2 ps
+  at SS, record r18).
+- Hold margins are thin (+1.5 ps in the partition, +3.3 ps in the top). The
+  partition's ECO still times its port budgets against the SDC written at
+  its tree step.
+- Any make target through `member-final` (such as `make layout-check`)
+  writes the partition's GDS again with a new date, so the top's finish stage
+  runs again and the top's `levels` check needs a new partition sign-off run.
+- The top's M7 straps place one pair on the partitions' centre line, where
+  the drop analysis draws each partition's current.
+- The top's mutant survivors are explained in record r04. The partition has
+  none since record r11.
+
+## Hand-off views
+
+`make handoff` writes the views of both levels into `build/handoff/` with a
+manifest (`MANIFEST.tsv`) that names the level, corner, mode, commit and
+database of each file: GDS, LEF, Liberty at SS, TT and FF (each written with
+that corner alone), netlist, SPEF per corner and the SDC of `func` and
+`shift`.
 
 ## Tools
 
@@ -134,9 +128,7 @@ timing ECO (`make member-eco`, `make top-eco`), writes the partition's views
 project's own checks: the layout check, the scan shift simulation, the
 four-state simulation, flat timing (`scripts/flat_timing.sh`) and the clock
 table (`scripts/clock_table.py`). It takes about four hours on eight
-threads. `make handoff` writes the hand-off views of both levels into
-`build/handoff/` with a manifest: GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF per corner and the SDC of `func` and `shift`. Other targets:
+threads. Other targets:
 `make member-final` and `make top-final` (each level to GDS without its
 ECO), `make model` (the reference model's figures), `make scan-shift` and
 `make fourstate`.
@@ -158,6 +150,6 @@ other count rebuilds every stage.
 | `flow/` | ORFS configuration, floorplan, macro, pin, power-grid and scan scripts, with the top's trunk plan and trunk scripts in `flow/gimli_fxt/` |
 | `signoff/` | Sign-off configuration and locked limits of both levels |
 | `designs/` | The sign-off's design description of each level |
-| `doc/` | Specification, interface, integration notes and the design review |
+| `doc/` | Specification, interface, integration notes, design review and release notes |
 | `runs/` | Run records and layout pictures |
 | `scripts/` | The layout check against the floorplan and scan targets, flat timing, the clock table, the clock entry measurement, the hold-buffer classes and the hand-off manifest |
