@@ -74,19 +74,23 @@ cases:
 # project's own checks. The levels are built by separate make runs, so that
 # the partition's views are taken from its final database once it exists.
 # Each check runs even when an earlier one fails, and the target fails at the
-# end.
+# end. The last step fails if any build file that sign-off read has changed
+# since. A release is judged with SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) member-eco
 	$(MAKE) member-abstract
 	$(MAKE) top-eco
 	status=0; \
-	$(SIGNOFF) run signoff/fxt_member.toml --out build/signoff/fxt_member || status=1; \
-	$(SIGNOFF) run signoff/gimli_fxt.toml --out build/signoff/gimli_fxt || status=1; \
+	$(SIGNOFF) run signoff/fxt_member.toml $(SIGNOFF_FLAGS) --out build/signoff/fxt_member || status=1; \
+	$(SIGNOFF) run signoff/gimli_fxt.toml $(SIGNOFF_FLAGS) --out build/signoff/gimli_fxt || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	scripts/flat_timing.sh build/signoff/gimli_fxt build/signoff/fxt_member build/flat_timing || status=1; \
 	$(PYTHON) scripts/clock_table.py build/signoff/gimli_fxt build/signoff/fxt_member --work build/clock_table || status=1; \
+	$(PYTHON) scripts/judged_inputs.py build/signoff/fxt_member build/signoff/gimli_fxt || status=1; \
 	exit $$status
 
 # Utilization, channels, SLVT share, macros, pins and chains of the final databases

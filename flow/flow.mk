@@ -22,11 +22,16 @@ TOP     = $(ORFS) DESIGN_CONFIG=$(FXT_ROOT)/flow/gimli_fxt/config.mk \
 
 # ORFS reruns stages on dates. Each run is framed by a check, which keeps the
 # stages whose inputs' content is unchanged and drops the rest, and a record
-# of what the run built.
+# of what the run built. ORFS is not started at all when every stage up to
+# the one asked for is kept, so that a kept stage's files stay byte for byte.
 STAMPS = NUM_CORES=$(NUM_CORES) FXT_DONT_USE='$(FXT_DONT_USE)' \
          python3 $(FXT_ROOT)/flow/stamps.py --work $(FXT_WORK)
-MEMBER_STAGE = $(STAMPS) check --design fxt_member && $(MEMBER)
-TOP_STAGE    = $(STAMPS) check --design gimli_fxt && $(TOP)
+define orfs_stage
+$(STAMPS) check --design $(1) --stage $(2); status=$$?; \
+if [ $$status -eq 10 ]; then $(3) $(2); elif [ $$status -ne 0 ]; then exit $$status; fi
+endef
+MEMBER_STAGE = $(call orfs_stage,fxt_member,$(1),$(MEMBER))
+TOP_STAGE    = $(call orfs_stage,gimli_fxt,$(1),$(TOP))
 MEMBER_DONE  = $(STAMPS) record --design fxt_member
 TOP_DONE     = $(STAMPS) record --design gimli_fxt
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -51,7 +56,7 @@ VIEWS          = $(FXT_WORK)/abstract
 # =============================================================================
 
 member-synth:
-	$(MEMBER_STAGE) synth
+	$(call MEMBER_STAGE,synth)
 	$(MEMBER_DONE)
 
 $(FXT_WORK)/outline/fxt_member.mk: $(MEMBER_REPORTS)/synth_stat.txt
@@ -60,11 +65,11 @@ $(FXT_WORK)/outline/fxt_member.mk: $(MEMBER_REPORTS)/synth_stat.txt
 
 member-floorplan: member-synth
 	$(MAKE) -f $(FXT_FLOW_MK) $(FXT_WORK)/outline/fxt_member.mk
-	$(MEMBER_STAGE) floorplan
+	$(call MEMBER_STAGE,floorplan)
 	$(MEMBER_DONE)
 
 member-place: member-floorplan
-	$(MEMBER_STAGE) place
+	$(call MEMBER_STAGE,place)
 	$(MEMBER_DONE)
 	$(MAKE) -f $(FXT_FLOW_MK) $(MEMBER_REPORTS)/fxt_placed.txt
 
@@ -75,15 +80,15 @@ $(MEMBER_REPORTS)/fxt_placed.txt: $(MEMBER_RESULTS)/3_place.odb
 	$(MEMBER) FXT_ODB=$< RUN_LOG_NAME_STEM=fxt_placed run RUN_SCRIPT=$(FXT_ROOT)/flow/report_placed.tcl
 
 member-cts: member-place
-	$(MEMBER_STAGE) cts
+	$(call MEMBER_STAGE,cts)
 	$(MEMBER_DONE)
 
 member-route: member-cts
-	$(MEMBER_STAGE) route
+	$(call MEMBER_STAGE,route)
 	$(MEMBER_DONE)
 
 member-final: member-route
-	$(MEMBER_STAGE) finish
+	$(call MEMBER_STAGE,finish)
 	$(MEMBER_DONE)
 
 # =============================================================================
@@ -149,7 +154,7 @@ member-image:
 # =============================================================================
 
 top-synth: $(VIEWS)/fxt_member.lef
-	$(TOP_STAGE) synth
+	$(call TOP_STAGE,synth)
 	$(TOP_DONE)
 
 $(FXT_WORK)/outline/gimli_fxt.mk: $(TOP_REPORTS)/synth_stat.txt $(VIEWS)/fxt_member.lef
@@ -158,11 +163,11 @@ $(FXT_WORK)/outline/gimli_fxt.mk: $(TOP_REPORTS)/synth_stat.txt $(VIEWS)/fxt_mem
 
 top-floorplan: top-synth
 	$(MAKE) -f $(FXT_FLOW_MK) $(FXT_WORK)/outline/gimli_fxt.mk
-	$(TOP_STAGE) floorplan
+	$(call TOP_STAGE,floorplan)
 	$(TOP_DONE)
 
 top-place: top-floorplan
-	$(TOP_STAGE) place
+	$(call TOP_STAGE,place)
 	$(TOP_DONE)
 	$(MAKE) -f $(FXT_FLOW_MK) $(TOP_REPORTS)/fxt_placed.txt
 
@@ -170,15 +175,15 @@ $(TOP_RESULTS)/3_place.odb:
 	$(MAKE) -f $(FXT_FLOW_MK) top-place
 
 top-cts: top-place
-	$(TOP_STAGE) cts
+	$(call TOP_STAGE,cts)
 	$(TOP_DONE)
 
 top-route: top-cts
-	$(TOP_STAGE) route
+	$(call TOP_STAGE,route)
 	$(TOP_DONE)
 
 top-final: top-route
-	$(TOP_STAGE) finish
+	$(call TOP_STAGE,finish)
 	$(TOP_DONE)
 
 # =============================================================================

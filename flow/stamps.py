@@ -6,10 +6,13 @@
 # ORFS decides from file dates, and a fresh checkout dates every script after
 # the results that a cached build folder still holds. Before each ORFS run,
 # 'check' compares the content of each stage's inputs with the stamp that
-# 'record' wrote after the stage last ran. A stage whose inputs are unchanged
-# has its results dated in stage order, so that make keeps them. The first
-# stage that changed loses its results and those of every later stage, so
-# that make runs them again, whatever the dates say.
+# 'record' wrote after the stage last ran. When every stage up to the one
+# asked for is unchanged, nothing is touched and make skips ORFS (status 0),
+# because some ORFS targets always run, and the GDS merge would write the
+# final GDS again with a new date in its header. Otherwise (status 10) the
+# unchanged stages have their results dated in stage order, so that make keeps
+# them, and the first stage that changed loses its results and those of every
+# later stage, so that make runs them again, whatever the dates say.
 
 import argparse
 import hashlib
@@ -62,11 +65,15 @@ STAGES = {
     ],
 }
 
-# Files under flow/ that no ORFS stage reads. The ECO and the hand-off are
-# make targets of their own, rerun on their inputs' dates.
+# Files under flow/ that no ORFS stage reads. The ECOs are make targets of
+# their own, rerun on their inputs' content, and the hand-off runs when asked.
 NOT_STAGE_INPUTS = {"flow/abstract.tcl", "flow/image.py", "flow/image.tcl", "flow/report_clocks.tcl",
                     "flow/write_netlist.tcl", "flow/gimli_fxt/eco.tcl", "flow/handoff.tcl",
                     "flow/handoff.py"}
+
+
+# Exit status of 'check' when ORFS must run
+RUN_ORFS = 10
 
 
 class StampError(Exception):
@@ -141,6 +148,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=["check", "record"])
     parser.add_argument("--design", required=True, choices=sorted(STAGES))
+    parser.add_argument("--stage", help="stage that make asks for (check only)")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "flow")
     arguments = parser.parse_args()
 
@@ -164,13 +172,27 @@ def main():
                 (stamps / name).write_text(value + "\n")
         return 0
 
+    names = [name for name, _, _, _ in hashes]
+    if arguments.stage not in names:
+        print(f"stamps: check needs --stage, one of {' '.join(names)}", file=sys.stderr)
+        return 2
+
+    kept_stages = []
+    for name, prefix, key, value in hashes:
+        stamp = stamps / name
+        if not (stamp.exists() and stamp.read_text().strip() == value and (results / key).exists()):
+            break
+        kept_stages.append(name)
+    if arguments.stage in kept_stages:
+        print(f"stamps: {arguments.design} unchanged through {arguments.stage}")
+        return 0
+
     # Kept stages are dated one second apart, after every input
     base = max(newest + 1, time.time() - 60)
     stale = False
     for index, (name, prefix, key, value) in enumerate(hashes):
         stamp = stamps / name
-        kept = (not stale and stamp.exists() and stamp.read_text().strip() == value
-                and (results / key).exists())
+        kept = name in kept_stages
         if kept:
             for path in outputs(work, arguments.design, prefix):
                 os.utime(path, (base + index, base + index))
@@ -184,9 +206,7 @@ def main():
         stamp.unlink(missing_ok=True)
         for path in outputs(work, arguments.design, prefix):
             path.unlink()
-    if not stale:
-        print(f"stamps: {arguments.design} unchanged")
-    return 0
+    return RUN_ORFS
 
 
 if __name__ == "__main__":
