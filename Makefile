@@ -90,6 +90,8 @@ signoff:
 	$(MAKE) fourstate || status=1; \
 	scripts/flat_timing.sh build/signoff/gimli_fxt build/signoff/fxt_member build/flat_timing || status=1; \
 	$(PYTHON) scripts/clock_table.py build/signoff/gimli_fxt build/signoff/fxt_member --work build/clock_table || status=1; \
+	$(PYTHON) scripts/power_groups.py --member build/signoff/fxt_member --top build/signoff/gimli_fxt \
+	  > build/signoff/power_groups.txt || status=1; \
 	$(PYTHON) scripts/judged_inputs.py build/signoff/fxt_member build/signoff/gimli_fxt || status=1; \
 	exit $$status
 
