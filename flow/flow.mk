@@ -34,12 +34,10 @@ MEMBER_STAGE = $(call orfs_stage,fxt_member,$(1),$(MEMBER))
 TOP_STAGE    = $(call orfs_stage,gimli_fxt,$(1),$(TOP))
 MEMBER_DONE  = $(STAMPS) record --design fxt_member
 TOP_DONE     = $(STAMPS) record --design gimli_fxt
-KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
-STD_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-           $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
-# KLayout draws the picture from a DEF, without a display
-IMAGE = QT_QPA_PLATFORM=offscreen klayout -z -r $(FXT_ROOT)/flow/image.py
+# OpenROAD sorts the cells by unit, and KLayout draws them without a display
+IMAGE_CELLS = openroad -no_splash -no_init -exit -python $(FXT_ROOT)/flow/image_cells.py
+IMAGE       = QT_QPA_PLATFORM=offscreen klayout -z -r $(FXT_ROOT)/flow/image.py
 
 MEMBER_RESULTS = $(FXT_WORK)/results/asap7/fxt_member/base
 MEMBER_REPORTS = $(FXT_WORK)/reports/asap7/fxt_member/base
@@ -145,9 +143,9 @@ $(VIEWS)/fxt_member.lef: $(MEMBER_VIEW_ODB)
 
 # The pictures are drawn from the final database once it exists
 member-image:
-	FXT_ODB=$(MEMBER_VIEW_ODB) FXT_DEF=$(FXT_WORK)/fxt_member_image.def openroad -no_splash -exit $(FXT_ROOT)/flow/image.tcl
-	FXT_DEF=$(FXT_WORK)/fxt_member_image.def FXT_IMAGE=$(FXT_WORK)/fxt_member_layout.png \
-	  FXT_LEFS="$(STD_LEFS) $(KIT_LEF)/fakeregfile_64x64.lef" $(IMAGE)
+	FXT_ODB=$(MEMBER_VIEW_ODB) FXT_NETLIST=$(MEMBER_RESULTS)/1_2_yosys.v \
+	  FXT_BOXES=$(FXT_WORK)/fxt_member_image.json $(IMAGE_CELLS)
+	FXT_BOXES=$(FXT_WORK)/fxt_member_image.json FXT_IMAGE=$(FXT_WORK)/fxt_member_layout.png $(IMAGE)
 
 # =============================================================================
 # Top
@@ -228,9 +226,9 @@ $(TOP_REPORTS)/fxt_placed.txt: $(TOP_RESULTS)/3_place.odb
 TOP_VIEW_ODB = $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/3_place.odb)
 
 top-image:
-	FXT_ODB=$(TOP_VIEW_ODB) FXT_DEF=$(FXT_WORK)/gimli_fxt_image.def openroad -no_splash -exit $(FXT_ROOT)/flow/image.tcl
-	FXT_DEF=$(FXT_WORK)/gimli_fxt_image.def FXT_IMAGE=$(FXT_WORK)/gimli_fxt_layout.png \
-	  FXT_LEFS="$(STD_LEFS) $(KIT_LEF)/fakeram7_256x32.lef $(VIEWS)/fxt_member.lef" $(IMAGE)
+	FXT_ODB=$(TOP_VIEW_ODB) FXT_NETLIST=$(TOP_RESULTS)/1_2_yosys.v \
+	  FXT_BOXES=$(FXT_WORK)/gimli_fxt_image.json $(IMAGE_CELLS)
+	FXT_BOXES=$(FXT_WORK)/gimli_fxt_image.json FXT_IMAGE=$(FXT_WORK)/gimli_fxt_layout.png $(IMAGE)
 
 # =============================================================================
 # Hand-off views

@@ -67,7 +67,7 @@ STAGES = {
 
 # Files under flow/ that no ORFS stage reads. The ECOs are make targets of
 # their own, rerun on their inputs' content, and the hand-off runs when asked.
-NOT_STAGE_INPUTS = {"flow/abstract.tcl", "flow/image.py", "flow/image.tcl", "flow/report_clocks.tcl",
+NOT_STAGE_INPUTS = {"flow/abstract.tcl", "flow/image.py", "flow/image_cells.py", "flow/report_clocks.tcl",
                     "flow/write_netlist.tcl", "flow/gimli_fxt/eco.tcl", "flow/handoff.tcl",
                     "flow/handoff.py"}
 

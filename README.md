@@ -10,12 +10,12 @@ of the hardened member partition `fxt_member`, two schedule RAMs and the
 configuration engine. Each partition holds nine register-file macros as its
 elastic buffer.
 
-![Routed top level](runs/gimli_fxt_routed.png)
+![Routed top level, coloured by unit](runs/gimli_fxt_routed.png)
 
-The picture shows the routed top level after its ECO (run r18): the four
-partitions on the west, drawn as their abstracts, the trunk's branch buffers
-and the regional gates in the channels beside their `core_clk` pins, and the
-routed top strip on the east with the two schedule RAMs at mid-east.
+The picture shows the routed top level after its ECO (run r18), with the four
+partitions as blocks on the west, the two schedule RAMs at mid-east, the
+`core_clk` trunk buffers and clock gates as markers and the top's own cells
+coloured by unit, as named in the key below it. Routing is not drawn.
 
 ## Status
 
