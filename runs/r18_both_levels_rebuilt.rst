@@ -88,9 +88,15 @@ Data slew, worst (SS)          334.3 ps     286.2 ps
 Clock slew (TT)                40.2 ps      35.6 ps
 Static drop, VSS / VDD         0.62 / 0.64  0.82 / 0.79 %
 Cell area                      5,451.2 um2  5,416.1 um2
-Hold buffers, tree and route   7,388        2,677
+Hold buffers, tree and route   7,388        6,982
 Verdict                        FAIL, 27     PASS, 28
 =============================  ===========  ===========
+
+The hold-buffer count of r18 is that of the database (record r20). It was
+first given here as 2,677, read from the resizer's closing lines, which
+count only the last stretch of a repair whose count starts again. The r16
+figure was read from the log in the same way and was not checked against
+its database.
 
 The routed partition's own latency, with extracted parasitics, a 45 ps slew
 at its pins and no driving cell, is 229.9 ps for ``core_clk`` and 233.9 ps

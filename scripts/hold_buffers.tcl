@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# hold_buffers.tcl  Hold buffers of the top by path group
+# hold_buffers.tcl  Hold buffers of either level by path group
 # -----------------------------------------------------------------------------
 
 proc hold_fail {message} {
@@ -19,15 +19,43 @@ set report_path [file normalize [hold_setting HOLD_OUT]]
 file delete -force $report_path
 
 set databases  [hold_setting HOLD_ODB]
-set top_name   gimli_fxt
 set members    {u_member0 u_member1 u_member2 u_member3}
-set classes    {into_partitions out_of_partitions scan_links ports inside_strip}
 
 foreach path $databases {
   if {![file isfile $path]} {
     hold_fail "missing database $path"
   }
 }
+
+# =============================================================================
+# Levels
+# =============================================================================
+
+# The block name sets the level. Classes are listed in their order of
+# precedence, which decides the class of a chain that serves several. Each
+# chain is also counted by region: its partition at the top, and the clock
+# that captures its path in the partition.
+set levels {
+  gimli_fxt {
+    classes   {scan_links into_partitions out_of_partitions ports inside_strip}
+    regions   {u_member0 u_member1 u_member2 u_member3 top}
+    columns   {into_partitions out_of_partitions scan_links}
+    label     Partition
+    origins   {port partition top}
+    from      {"From ports" "From partitions" "From top logic"}
+  }
+  fxt_member {
+    classes   {scan_links member_inputs east_inputs outputs macro_pins
+               crossings core_clk_inside rx_clk_inside}
+    regions   {core_clk rx_clk none}
+    columns   {scan_links member_inputs east_inputs outputs macro_pins
+               crossings core_clk_inside rx_clk_inside}
+    label     Clock
+    origins   {port macro logic}
+    from      {"From ports" "From macros" "From logic"}
+  }
+}
+set level ""
 
 # =============================================================================
 # Netlist tracing
@@ -87,23 +115,139 @@ proc net_driver {net} {
   return {}
 }
 
-# Endpoint as {name place member scan group}
+# Clock port behind a clock pin, through the tree's buffers, inverters and
+# clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    hold_fail "[[$iterm getInst] getName] has no clock net"
+  }
+  set visited {}
+  while {![dict exists $::clock_sources [$net getName]]} {
+    lappend visited [$net getName]
+    set driver [net_driver $net]
+    if {![llength $driver]} {
+      hold_fail "clock net [$net getName] has no driver"
+    }
+    lassign $driver kind object
+    if {$kind eq "port"} {
+      dict set ::clock_sources [$net getName] [$object getName]
+      break
+    }
+    set inst   [$object getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength [buffer_pins $inst]]} {
+      set net [buffer_net $inst input]
+    } elseif {[string match INV* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      hold_fail "clock net [$net getName] is driven by [$inst getName], a $master"
+    }
+    if {$net eq "NULL" || [llength $visited] > 100} {
+      hold_fail "no clock port behind [[$iterm getInst] getName]"
+    }
+  }
+  set source [dict get $::clock_sources [$net getName]]
+  foreach name $visited {
+    dict set ::clock_sources $name $source
+  }
+  return $source
+}
+
+# Clock of a flop or clock gate, none for any other cell
+proc cell_clock {inst} {
+  if {![regexp {^(SDF|DFF|ASYNC|ICG)} [[$inst getMaster] getName]]} {
+    return none
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    hold_fail "[$inst getName] has no CLK pin"
+  }
+  return [clock_source $clock_pin]
+}
+
+# Clocks of the flops and clock gates that the logic behind a net reaches,
+# with port and macro for the outputs and register files that it reaches
+proc net_cone {net} {
+  set name [$net getName]
+  if {[dict exists $::cones $name]} {
+    return [dict get $::cones $name]
+  }
+  dict set ::cones $name {}
+  set reached {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend reached port
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend reached macro
+    } elseif {[set clock [cell_clock $inst]] ne "none"} {
+      lappend reached $clock
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend reached {*}[net_cone [$output getNet]]
+        }
+      }
+    }
+  }
+  set reached [lsort -unique $reached]
+  dict set ::cones $name $reached
+  return $reached
+}
+
+# Endpoint as {name place region scan group clock}
 proc endpoint {kind object} {
   if {$kind eq "port"} {
     set name [$object getName]
     regsub {\[[0-9]+\]$} $name {} group
-    return [list $name port top [regexp {^scan_(in|out)\y} $name] "port $group"]
+    set region [expr {$::level eq "gimli_fxt" ? "top" : "none"}]
+    return [list $name port $region [regexp {^scan_(in|out)\y} $name] "port $group" none]
   }
   set inst     [$object getInst]
   set pin_name [[$object getMTerm] getName]
   set name     [$inst getName]/$pin_name
   regsub {\[[0-9]+\]$} $pin_name {} bus
-  if {[$inst getName] in $::members} {
-    set scan [regexp {^scan_(in|out)\y} $pin_name]
-    return [list $name partition [$inst getName] $scan "partition $bus"]
-  }
   regsub {_ASAP7_.*$} [[$inst getMaster] getName] {} cell
-  return [list $name top top [expr {$pin_name eq "SI"}] "$cell $bus"]
+  if {$::level eq "gimli_fxt"} {
+    if {[$inst getName] in $::members} {
+      set scan [regexp {^scan_(in|out)\y} $pin_name]
+      return [list $name partition [$inst getName] $scan "partition $bus" none]
+    }
+    return [list $name top top [expr {$pin_name eq "SI"}] "$cell $bus" none]
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return [list $name macro none 0 "$cell $bus" none]
+  }
+  set clock [cell_clock $inst]
+  set place logic
+
+  # A gate input takes the clock, port or macro that its logic reaches
+  if {$clock eq "none" && [$object isInputSignal]} {
+    set reached {}
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend reached {*}[net_cone [$output getNet]]
+      }
+    }
+    set clocks [lsearch -all -inline -not -regexp [lsort -unique $reached] {^(port|macro)$}]
+    if {[llength $clocks] == 1} {
+      set clock [lindex $clocks 0]
+    } elseif {[llength $clocks] > 1} {
+      set clock mixed
+    } elseif {"port" in $reached} {
+      set place port
+    } elseif {"macro" in $reached} {
+      set place macro
+    }
+  }
+  return [list $name $place $clock [expr {$pin_name eq "SI"}] "$cell $bus" $clock]
 }
 
 # Plain buffers (port buffers, repair buffers) are looked through to reach
@@ -137,6 +281,9 @@ proc trace_origin {net} {
 }
 
 proc classify {origin sink} {
+  if {$::level eq "fxt_member"} {
+    return [classify_partition $origin $sink]
+  }
   lassign $origin origin_name origin_place origin_member origin_scan
   lassign $sink   sink_name   sink_place   sink_member   sink_scan
   if {$origin_scan || $sink_scan} {
@@ -157,6 +304,38 @@ proc classify {origin sink} {
   return [list inside_strip top]
 }
 
+# A path is counted under the clock that captures it, or the one that
+# launches it where a port, a macro or logic of both clocks captures it
+proc classify_partition {origin sink} {
+  lassign $origin origin_name origin_place origin_region origin_scan origin_group origin_clock
+  lassign $sink   sink_name   sink_place   sink_region   sink_scan   sink_group   sink_clock
+  set clocks {core_clk rx_clk}
+  set clock [expr {$sink_clock in $clocks ? $sink_clock : $origin_clock}]
+  if {$origin_scan || $sink_scan} {
+    return [list scan_links $clock]
+  }
+  if {$origin_place eq "port"} {
+    if {[regexp {^port rx_} $origin_group]} {
+      return [list member_inputs $clock]
+    }
+    return [list east_inputs $clock]
+  }
+  if {$sink_place eq "port"} {
+    return [list outputs $clock]
+  }
+  if {$origin_place eq "macro" || $sink_place eq "macro"} {
+    return [list macro_pins $clock]
+  }
+  if {$origin_clock in $clocks && $sink_clock in $clocks && $origin_clock ne $sink_clock} {
+    return [list crossings $clock]
+  }
+  switch $clock {
+    core_clk { return [list core_clk_inside core_clk] }
+    rx_clk   { return [list rx_clk_inside rx_clk] }
+  }
+  hold_fail "no class for the path from $origin_name to $sink_name"
+}
+
 set report_lines {}
 set summary_lines {}
 proc report {{line ""}} {
@@ -175,7 +354,6 @@ proc title {text} {
 # Stages
 # =============================================================================
 
-set precedence  {scan_links into_partitions out_of_partitions ports inside_strip}
 set stage_names {}
 foreach path $databases {
   set path  [file normalize $path]
@@ -185,8 +363,10 @@ foreach path $databases {
   }
   lappend stage_names $stage
   set buffer_masters {}
+  set clock_sources  {}
+  set cones          {}
 
-  # Database
+  # Database and level
   set db [odb::dbDatabase_create]
   if {[catch {odb::read_db $db $path} message]} {
     hold_fail "cannot read $path: $message"
@@ -196,13 +376,20 @@ foreach path $databases {
     hold_fail "$path holds no design"
   }
   set block [$chip getBlock]
-  if {[$block getName] ne $top_name} {
-    hold_fail "$path holds [$block getName], not $top_name"
+  if {![dict exists $levels [$block getName]]} {
+    hold_fail "$path holds [$block getName], which is neither level"
   }
-  foreach member $members {
-    set inst [$block findInst $member]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-      hold_fail "$member is not a partition macro in $path"
+  if {$level ne "" && [$block getName] ne $level} {
+    hold_fail "$path holds [$block getName], while the earlier databases hold $level"
+  }
+  set level [$block getName]
+  dict with levels $level {}
+  if {$level eq "gimli_fxt"} {
+    foreach member $members {
+      set inst [$block findInst $member]
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        hold_fail "$member is not a partition macro in $path"
+      }
     }
   }
 
@@ -237,7 +424,7 @@ foreach path $databases {
     set visited [dict create]
     set queue   [list [list [buffer_net $head output] 1 own]]
     while {[llength $queue]} {
-      lassign [lindex $queue 0] net level mode
+      lassign [lindex $queue 0] net distance mode
       set queue [lrange $queue 1 end]
       if {[dict exists $visited [$net getName]]} { continue }
       dict set visited [$net getName] 1
@@ -249,7 +436,7 @@ foreach path $databases {
         }
       }
       foreach port [lsort -dictionary -index 0 $ports] {
-        lappend sinks [list $level [endpoint port [lindex $port 1]]]
+        lappend sinks [list $distance [endpoint port [lindex $port 1]]]
       }
 
       set loads {}
@@ -263,17 +450,17 @@ foreach path $databases {
         set inst  [$iterm getInst]
         if {$mode eq "own" && [is_hold_buffer $inst]} {
           incr buffers
-          set depth [expr {max($depth, $level + 1)}]
-          lappend queue [list [buffer_net $inst output] [expr {$level + 1}] own]
+          set depth [expr {max($depth, $distance + 1)}]
+          lappend queue [list [buffer_net $inst output] [expr {$distance + 1}] own]
         } elseif {[llength [buffer_pins $inst]]} {
           # A hold buffer behind a plain buffer heads a chain of its own, so
           # from here on it is only looked through
           set out_net [buffer_net $inst output]
           if {$out_net ne "NULL"} {
-            lappend queue [list $out_net $level through]
+            lappend queue [list $out_net $distance through]
           }
         } else {
-          lappend sinks [list $level [endpoint pin $iterm]]
+          lappend sinks [list $distance [endpoint pin $iterm]]
         }
       }
     }
@@ -283,23 +470,23 @@ foreach path $databases {
     # link.
     set ranked {}
     foreach entry $sinks {
-      lassign $entry level sink
-      lassign [classify $origin $sink] class member
-      set order [lsearch $precedence $class]
-      lappend ranked [list $level $order [lindex $sink 0] $sink $class $member]
+      lassign $entry distance sink
+      lassign [classify $origin $sink] class region
+      set order [lsearch $classes $class]
+      lappend ranked [list $distance $order [lindex $sink 0] $sink $class $region]
     }
     set ranked [lsort -dictionary -index 2 $ranked]
     set ranked [lsort -integer -index 0 [lsort -integer -index 1 $ranked]]
     set sinks [lmap entry $ranked {lindex $entry 3}]
     if {[llength $ranked]} {
-      lassign [lrange [lindex $ranked 0] 4 5] class member
+      lassign [lrange [lindex $ranked 0] 4 5] class region
     } else {
       set class  unloaded
-      set member top
+      set region [lindex $regions end]
     }
     lappend chains [dict create head $head_name buffers $buffers \
       series [expr {$upstream + $depth}] driver $driver_name origin $origin sinks $sinks \
-      class $class member $member mixture [lsort -unique [lmap entry $ranked {lindex $entry 4}]]]
+      class $class region $region mixture [lsort -unique [lmap entry $ranked {lindex $entry 4}]]]
   }
   odb::dbDatabase_destroy $db
 
@@ -310,7 +497,7 @@ foreach path $databases {
   }
   set tally [dict create]
   foreach class $report_classes {
-    foreach key [list buffers chains {*}$members top from_port from_partition from_top] {
+    foreach key [list buffers chains {*}$regions {*}[lmap place $origins {string cat from_ $place}]] {
       dict set tally "$class $key" 0
     }
   }
@@ -323,7 +510,7 @@ foreach path $databases {
     incr chained $buffers
     dict incr tally "$class buffers" $buffers
     dict incr tally "$class chains"
-    dict incr tally "$class [dict get $chain member]" $buffers
+    dict incr tally "$class [dict get $chain region]" $buffers
     dict incr tally "$class from_[lindex [dict get $chain origin] 1]" $buffers
     if {[llength [dict get $chain sinks]]} {
       dict incr groups [list $class [lindex [dict get $chain sinks] 0 4]] $buffers
@@ -344,21 +531,34 @@ foreach path $databases {
     $hold_count [llength $chains] $longest]
   report
 
-  report "Class                Buffers  Chains  From ports  From partitions  From top logic"
+  set header [format "%-19s %8s %7s" Class Buffers Chains]
+  foreach heading $from {
+    append header [format "  %s" $heading]
+  }
+  report $header
   foreach class $report_classes {
-    report [format "%-19s %8d %7d %11d %16d %15d" $class \
-      [dict get $tally "$class buffers"] [dict get $tally "$class chains"] \
-      [dict get $tally "$class from_port"] [dict get $tally "$class from_partition"] \
-      [dict get $tally "$class from_top"]]
+    set line [format "%-19s %8d %7d" $class \
+      [dict get $tally "$class buffers"] [dict get $tally "$class chains"]]
+    foreach place $origins heading $from {
+      append line [format "  %*d" [string length $heading] [dict get $tally "$class from_$place"]]
+    }
+    report $line
   }
   report
 
-  # Partitions
-  report "Partition  into_partitions  out_of_partitions  scan_links"
-  foreach place [concat $members top] {
-    report [format "%-10s %16d %18d %11d" $place \
-      [dict get $tally "into_partitions $place"] [dict get $tally "out_of_partitions $place"] \
-      [dict get $tally "scan_links $place"]]
+  # Regions
+  set header [format "%-10s" $label]
+  foreach class $columns {
+    append header [format " %*s" [expr {max(8, [string length $class] + 1)}] $class]
+  }
+  report $header
+  foreach place $regions {
+    set line [format "%-10s" $place]
+    foreach class $columns {
+      append line [format " %*d" [expr {max(8, [string length $class] + 1)}] \
+        [dict get $tally "$class $place"]]
+    }
+    report $line
   }
   report
 
@@ -417,12 +617,12 @@ foreach path $databases {
   report
 
   # Summary lines
-  lappend summary_lines [format "hold_total stage=%s buffers=%d chains=%d" \
-    $stage $hold_count [llength $chains]]
+  lappend summary_lines [format "hold_total stage=%s level=%s buffers=%d chains=%d" \
+    $stage $level $hold_count [llength $chains]]
   foreach class $report_classes {
     set line [format "hold_class stage=%s class=%s buffers=%d chains=%d" $stage $class \
       [dict get $tally "$class buffers"] [dict get $tally "$class chains"]]
-    foreach place [concat $members top] {
+    foreach place $regions {
       append line " $place=[dict get $tally "$class $place"]"
     }
     lappend summary_lines $line
@@ -435,15 +635,26 @@ foreach path $databases {
 
 if {[llength $stage_names] > 1} {
   title "Buffers by stage"
+  set width [expr {max(10, [tcl::mathfunc::max {*}[lmap stage $stage_names {string length $stage}]])}]
   set header [format "%-19s" Class]
   foreach stage $stage_names {
-    append header [format " %10s" $stage]
+    append header [format " %*s" $width $stage]
   }
   report $header
-  foreach class $classes {
+  foreach class [concat $classes total] {
     set line [format "%-19s" $class]
     foreach stage $stage_names {
-      append line [format " %10d" [dict get $stage_tally $stage "$class buffers"]]
+      if {$class eq "total"} {
+        set count 0
+        dict for {key value} [dict get $stage_tally $stage] {
+          if {[lindex $key 1] eq "buffers"} {
+            incr count $value
+          }
+        }
+      } else {
+        set count [dict get $stage_tally $stage "$class buffers"]
+      }
+      append line [format " %*d" $width $count]
     }
     report $line
   }
