@@ -7,14 +7,20 @@ ordinary traffic, limits and errors, mode changes, and the budgets recomputed
 from the targets. Findings R1 to R11 came from the first review and S1 to S5
 from a second one. Findings C1 to C5 came from a later review of the revised
 ``core_clk`` plan, with figures estimated from the kit's cell tables before
-the top was rebuilt, and their fixes are still to be made. Each finding is
-given in the next table with its severity, the fix now in the Gimli-FXT
-specification and the test or run that covers it. The bench runs named are
-runs of the top-level testbench, and "planned" marks a run or check that has
-not been made yet. All twelve bench runs (workload, resets, clock_stop,
-overhead, worst_schedule, add_remove, commits, config, phase, markers, packing
-and first_transfer) pass, and the bench check of sign-off passes 19 of 19
-items.
+the top was rebuilt. Their fixes were made before run r17, except that of C2,
+which was not made for the reason given in its row. Findings A1 to A3 came
+from a review of the area-recovery plan of release 1.1 (two trackers, fewer
+scan-link hold buffers and a smaller outline) against release 1.0. A2 is
+covered in release 1.0.1, A1 has its baseline measured there, and the fixes
+of A1 and A3 belong to release 1.1.
+
+Each finding is given in the next table with its severity, the fix now in the
+Gimli-FXT specification or planned for release 1.1, and the test or run that
+covers it. The bench runs named are runs of the top-level testbench. All
+twelve bench runs (workload, resets, clock_stop, overhead, worst_schedule,
+add_remove, commits, config, phase, markers, packing and first_transfer) pass
+on the RTL and on the netlists of both levels in the sign-off of release
+1.0.1 (run r21).
 
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 | ID  | Failing case                       | Severity | Fix                                    | Covered by                             |
@@ -70,18 +76,19 @@ items.
 | R9  | Flop counts were understated,      | medium   | Flop, chain and scan port counts       | First synthesis report and the chain   |
 |     | which broke the 1,000-flop chain   |          | derived from the first synthesis.      | counts derived from it (run "Both      |
 |     | limit and the planned utilization. |          | Partition estimate of 171 x 74 um,     | levels placed"). Placed-design check   |
-|     |                                    |          | outline fixed at RTL freeze.           | of chains and utilization. Shift       |
-|     |                                    |          |                                        | simulation (planned).                  |
+|     |                                    |          | outline fixed at RTL freeze.           | of chains and utilization. Scan shift  |
+|     |                                    |          |                                        | simulation through all 38 chains on    |
+|     |                                    |          |                                        | the routed netlists, runs r07 and r18. |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
-| R10 | Registers on both sides of the 10  | high     | No channel registers. Top and          | Sign-off hold at FF after routing and  |
-|     | um channel left 13 ps of hold      |          | partition trees balanced at SS and FF, | flat timing of the routed levels (both |
-|     | margin at FF on 2,308 bits.        |          | and boundary hold cells counted in the | planned).                              |
-|     |                                    |          | top's plan.                            |                                        |
+| R10 | Registers on both sides of the 10  | high     | No channel registers. Top and          | Sign-off hold at FF after routing      |
+|     | um channel left 13 ps of hold      |          | partition trees balanced at SS and FF, | (+1.5 ps partition, +3.3 ps top) and   |
+|     | margin at FF on 2,308 bits.        |          | and boundary hold cells counted in the | flat timing of the routed levels at FF |
+|     |                                    |          | top's plan.                            | (+4.6 ps), run r18.                    |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 | R11 | In shift the gates' test enable at | high     | The flow's SDC leaves ``scan_en``      | Flow SDC that leaves ``scan_en`` free  |
 |     | 1 stops timing through the gates,  |          | free, and the sign-off modes hold it   | (``constraints/*/flow.sdc``). Sign-off |
-|     | so the flow left the gated flops   |          | by case analysis.                      | shift-mode hold at FF on both levels   |
-|     | unrepaired for shift hold.         |          |                                        | after routing (planned).               |
+|     | so the flow left the gated flops   |          | by case analysis.                      | shift-mode hold at SS and FF on both   |
+|     | unrepaired for shift hold.         |          |                                        | levels after routing, run r18.         |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 | S1  | An added member's buffer overflows | high     | The read side discards while the       | Bench run add_remove.                  |
 |     | before the swap that starts its    |          | active table does not name an enabled  |                                        |
@@ -100,17 +107,17 @@ items.
 | S4  | Asynchronous reset assertion       | high     | Two ordinary flops after each reset    | Synchronizer structure, two            |
 |     | drives synchronous logic in a      |          | synchronizer, so assertion reaches     | asynchronous flops then two ordinary   |
 |     | clock domain that is still         |          | synchronous logic on a clock edge.     | flops (``fxt_reset_sync``). Bench run  |
-|     | running.                           |          |                                        | resets (a member's halves empty from   |
-|     |                                    |          |                                        | 1 ns after its reset falls). Crossings |
-|     |                                    |          |                                        | check of sign-off after routing        |
-|     |                                    |          |                                        | (planned).                             |
+|     | running.                           |          |                                        | resets (a member's halves empty from 1 |
+|     |                                    |          |                                        | ns after its reset falls). Crossings   |
+|     |                                    |          |                                        | check of sign-off on both routed       |
+|     |                                    |          |                                        | levels, run r18.                       |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 | S5  | A multi-word slot map update is    | high     | The packet is the unit of commit. No   | Bench run commits.                     |
 |     | committed after its first word.    |          | commit starts while a packet is partly |                                        |
 |     |                                    |          | accepted.                              |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
-| C1  | The trunk plan (Planned windows)   | medium   | The SS windows were derived again      | Clock table of the routed top, run     |
-|     | takes the gate clock pins at 130   |          | before the tree from the kit's tables  | r17.                                   |
+| C1  | The trunk plan (Planned windows)   | medium   | The SS windows were derived again      | Clock table of the routed top, runs    |
+|     | takes the gate clock pins at 130   |          | before the tree from the kit's tables  | r17 and r18.                           |
 |     | ps and the gate at 35 ps at SS.    |          | (gate pins 125 to 175 ps, registers    |                                        |
 |     | The kit's ICGx4 takes 54 to 59 ps  |          | 360 to 450 ps), and once more from the |                                        |
 |     | into the partition pin's 11.4 fF   |          | tree step of run r15, whose latest     |                                        |
@@ -129,7 +136,7 @@ items.
 |     | ps of margin.                      |          |                                        |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 | C2  | The specification (sections 5.1    | low      | Not made. The merge gate takes the     | Gate enable lines of the clock table,  |
-|     | and 5.2) puts five gates within 30 |          | alignment's chain like every other     | run r17.                               |
+|     | and 5.2) puts five gates within 30 |          | alignment's chain like every other     | runs r17 and r18.                      |
 |     | ps at 180 ps, but the trunk plan   |          | group, and the clock table has no      |                                        |
 |     | hangs the merge gate from the root |          | scope for a single gate, so its        |                                        |
 |     | and gives it no window. Its clock  |          | arrival is read from the table's gate  |                                        |
@@ -142,7 +149,7 @@ items.
 |     | checks only its enable.            |          |                                        |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 | C3  | The trunk plan (Planned windows)   | low      | The trunk plan lists the enable offset | Gate enable lines of the clock table   |
-|     | states that no region is offset on |          | with its reason and the figure of each | at SS and FF, run r17.                 |
+|     | states that no region is offset on |          | with its reason and the figure of each | at SS and FF, runs r17 and r18.        |
 |     | purpose. The gate enables still    |          | corner.                                |                                        |
 |     | launch from top registers at about |          |                                        |                                        |
 |     | 400 ps at SS and 225 ps at FF into |          |                                        |                                        |
@@ -154,8 +161,8 @@ items.
 |     | of setup slack at SS and +170 ps   |          |                                        |                                        |
 |     | of hold slack at FF.               |          |                                        |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
-| C4  | Section 5 of the specification     | low      | Section 5 of the specification was     | Clock table at SS and FF, run r17.     |
-|     | still describes the earlier trunk  |          | rewritten from the revised plan, with  |                                        |
+| C4  | Section 5 of the specification     | low      | Section 5 of the specification was     | Clock table at SS and FF, runs r17 and |
+|     | still describes the earlier trunk  |          | rewritten from the revised plan, with  | r18.                                   |
 |     | (ICGx2 gates, taps on the root,    |          | the alignment at SS and the windows of |                                        |
 |     | 430 ps at SS, 240 ps at FF, an     |          | both corners.                          |                                        |
 |     | enable offset of 250 and 130 ps)   |          |                                        |                                        |
@@ -180,12 +187,46 @@ items.
 |     | figures and the 45 ps pin slew     |          |                                        |                                        |
 |     | behind them cannot be traced.      |          |                                        |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| A1  | Scan-link hold buffers come from   | high     | Release 1.1 sets the repair margin on  | Hold-buffer classes of both levels and |
+|     | the flow's 15 ps hold margin, not  |          | scan-link endpoints from the measured  | the flow-to-sign-off difference on     |
+|     | from skew. A bare QN to SI link at |          | flow-to-sign-off difference on such    | scan links, run r20 (release 1.0.1).   |
+|     | FF (about 28.3 ps clock to output, |          | links, with an optional re-order by FF | It found no difference between flops   |
+|     | 6.7 ps SI hold, 10 ps uncertainty) |          | arrival. The sign-off constraints stay | at FF, an SI hold of 5.4 ps, and 741   |
+|     | ends 3.4 ps short of that margin   |          | as they are. The baseline is classed   | partition and 918 top links that need  |
+|     | at zero skew, and re-stitching by  |          | on the r18 databases of both levels.   | delay for sign-off itself (capture 13  |
+|     | arrival gains at most about 0.06   |          |                                        | to 47 ps late). In release 1.1: the    |
+|     | ps a link, so the planned          |          |                                        | classes at the tree step and after     |
+|     | re-stitch would leave nearly every |          |                                        | routing, sign-off shift hold at SS and |
+|     | buffer. The plan's baseline        |          |                                        | FF, and the scan shift through all 38  |
+|     | (3,990) was r17's.                 |          |                                        | chains.                                |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| A2  | The bench never drives a shared    | high     | One existing bench run gets            | Bench run overhead, at ``TRACKERS`` =  |
+|     | tracker's collision path. Each     |          | frame-aligned instances, so that both  | 4 in sign-off and at 2 in a scratch    |
+|     | instance's first marker comes 37   |          | pairs of each shared tracker present   | copy, where the deferred branches are  |
+|     | cycles after the previous one, so  |          | overhead in one cycle, with a CRC      | taken and a mutant of the deferred     |
+|     | the two instances that one tracker |          | error injected on the waiting pair and | payload select is caught that the old  |
+|     | serves at ``TRACKERS`` = 2 never   |          | checked at the status registers.       | bench missed (run r19).                |
+|     | present overhead in the same       |          |                                        |                                        |
+|     | cycle, and a mutant that inverts   |          |                                        |                                        |
+|     | the deferred payload select        |          |                                        |                                        |
+|     | survives every run.                |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| A3  | A data delay equal to the longest  | high     | Release 1.1 keeps the data delay at    | Release 1.1: bench runs overhead and   |
+|     | decision latency would misalign    |          | the pairs' 2-cycle latency at every    | workload at ``TRACKERS`` = 2, with the |
+|     | the filter at ``TRACKERS`` = 2.    |          | ``TRACKERS`` value, puts the extra     | assertion in every run. With the RTL   |
+|     | The pairs decide in 2 cycles, and  |          | cycle on the CRC status path only, and | of 1.0 all twelve runs pass at 2 (run  |
+|     | only the waiting pair's CRC takes  |          | derives the CRC payload tap from the   | r19), and no assertion ties the tap to |
+|     | a third, so a 3-stage delay pairs  |          | delay, with an assertion that ties     | the delay yet.                         |
+|     | each word's blocks with the next   |          | them.                                  |                                        |
+|     | word's decisions and every checked |          |                                        |                                        |
+|     | frame counts a CRC error.          |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 
 An RTL simulation cannot show metastability, so the resets run checks only
 the function of the synchronizers, and S4 rests on their structure and on
 the crossings check.
 
-No target was relaxed as a result of either review. The kit's Verilog models
+No target was relaxed as a result of any review. The kit's Verilog models
 of ``fakeregfile_64x64`` (one clock and one address, unlike its LEF and
 Liberty views) and of ``fakeram7_256x32`` (writes combined with the old word)
 do not match the macros as used, so the project simulates with its own models
