@@ -91,12 +91,47 @@ of external delay in both modes. They count from the mean arrival of
 The block's supply pins are its M7 straps. The chip feeds them where its M8
 straps, at a 20 um pitch, cross the block's M7 straps, so the block needs no
 M8 inside its outline. The static IR-drop share of the block is 3% per rail,
-of which the top takes 2% and each partition 1%. The sign-off runs of run
-r18 measure 0.82% (VSS) and 0.79% (VDD) in the partition and 0.75% (VSS) and
+of which the top takes 2% and each partition 1%. The sign-off runs of runs
+r18 and r21 measure 0.82% (VSS) and 0.79% (VDD) in the partition and 0.75% (VSS) and
 0.60% (VDD) in the top, so the block's sums are 1.57% on VSS and 1.39% on
-VDD against 3%. The macro powers used for
-the drop analysis are 1.2 mW for each of the 36 ``fakeregfile_64x64`` and
-0.8 mW for each of the two ``fakeram7_256x32``.
+VDD against 3%. The specification takes 1.2 mW for each of the 36
+``fakeregfile_64x64`` and 0.8 mW for each of the two ``fakeram7_256x32`` in
+the drop analysis. Sign-off adds these figures to each macro's own power from
+the kit's typical Liberty (4.95 mW for a register file and 2.82 mW for a
+schedule RAM in the workload), so its drop analysis draws 6.15 mW and
+3.62 mW for each, more than the specification takes.
+
+The workload power of each level is given by group in the next table, from
+sign-off's instance power report of run r21 (``scripts/power_groups.py``).
+Each partition copy counts at the partition's own total. The first column
+counts the macros as sign-off does, the second at the specification's
+figures alone. Both are estimates, because the kit's macro views are
+typical-only models and the workload is one testbench run at the typical
+corner.
+
+============  ==============  ========  ================  ======================
+Level         Group           Cells     Sign-off (mW)     Specification (mW)
+============  ==============  ========  ================  ======================
+fxt_member    macros          9         55.37             10.80
+fxt_member    registers       7,051     8.51              8.51
+fxt_member    clock network   824       5.50              5.50
+fxt_member    logic           21,866    3.20              3.20
+fxt_member    hold buffers    6,982     0.64              0.64
+fxt_member    total           36,732    73.20             28.64
+gimli_fxt     partitions      4         292.82            114.55
+gimli_fxt     macros          2         7.24              1.60
+gimli_fxt     registers       5,561     5.17              5.17
+gimli_fxt     clock network   1,364     6.57              6.57
+gimli_fxt     logic           21,014    6.29              6.29
+gimli_fxt     hold buffers    3,947     0.25              0.25
+gimli_fxt     total           31,892    318.34            134.43
+============  ==============  ========  ================  ======================
+
+The register files take 178 mW of the block's 318.3 mW by their Liberty
+views alone, so the block's power rests mostly on a macro model. Cells are
+counted without fillers, tap cells and decaps. The clock network holds the
+clock gates and the buffers of the trunk and trees, and logic holds every
+other cell, the port and repair buffers among them.
 
 
 4  Test

@@ -18,6 +18,8 @@ r16  fxt_member  sign-off   +2.8 SS                0         +5.9 FF    0       
 r17  gimli_fxt   sign-off   +4.8 SS                0         +1.6       0         1    4,695 + 55,937
 r18  fxt_member  sign-off   +16.6 SS               0         +1.5 FF    0         0    5,416 + 2,107
 r18  gimli_fxt   sign-off   +9.8 SS                0         +3.3 FF    0         0    4,661 + 55,937
+r21  fxt_member  sign-off   +16.6 SS               0         +1.5 FF    0         0    5,416 + 2,107
+r21  gimli_fxt   sign-off   +9.8 SS                0         +3.3 FF    0         0    4,661 + 55,937
 ===  ==========  =========  =====================  ========  =========  ========  ===  ==========================
 
 The testbench and sign-off runs that decided something are recorded too:
@@ -33,6 +35,13 @@ outputs, and r15 is the top's tree step on the revised clock plan, which
 failed legalization and kept nothing. The r16 row gives the sign-off of the
 partition after its ECO. The r18 rows give the sign-off of both levels
 after the rebuild on consistent budgets, the top's after its fourth ECO.
+
+The r21 rows give release 1.0.1, built by one ``make signoff`` from a clean
+checkout, with every stage run once and every figure equal to r18's. Record
+r19 runs the testbench with ``TRACKERS`` = 2 given to the simulation, and
+record r20 classes the hold buffers of the r18 databases and compares the
+flow's hold slack with sign-off's on the scan links. Neither built a
+layout, so neither has a row.
 
 Record r12 compares the cell counts of the partition synthesized with
 ``TRACKERS`` = 2, 3 and 4. It stops at synthesis, so it has no row.

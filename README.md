@@ -12,28 +12,26 @@ elastic buffer.
 
 ![Routed top level, coloured by unit](runs/gimli_fxt_routed.png)
 
-The picture shows the routed top level after its ECO (run r18), with the four
-partitions as blocks on the west, the two schedule RAMs at mid-east, the
+The picture shows the routed top level after its ECO (run r18; run r21
+draws the same picture byte for byte), with the four partitions as blocks on the west, the two schedule RAMs at mid-east, the
 `core_clk` trunk buffers and clock gates as markers and the top's own cells
 coloured by unit, as named in the key below it. Routing is not drawn.
 
 ## Status
 
-This is release 1.0 (`doc/release.rst`). Both levels are signed off. The
-partition `fxt_member` and the top level `gimli_fxt` were built again from
-synthesis in run r18, each with its timing ECO, and the installed `signoff`
-command gives `SIGNOFF PASS` on both: the partition with 29 checks passed
-and the top with 30, both with the release bars (`signoff run --release`). The project's own checks pass on the same
+This is release 1.0.1 (`doc/release.rst`), the design of release 1.0
+(commit f6c0e09) built again. Both levels are signed off. One
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+79d537a built the partition `fxt_member` and the top level `gimli_fxt` from
+synthesis, each with its timing ECO, and ran every stage once (run r21). The
+installed `signoff` command gives `SIGNOFF PASS` with the release bars on
+both: 29 checks passed in the partition and 30 in the top. The project's own checks pass on the same
 databases: flat timing of the routed hierarchy, the clock table, the layout
 check of both levels, the scan shift through all 38 chains and the
-four-state simulation. Nothing stands in `signoff/pending`.
-
-The release was built by the make targets of `make signoff`, run in one
-build folder with every stage kept or run again on its inputs' content, and
-not by one `make signoff` from a clean checkout (record r18). The figures
-below come from the databases of commit c545bcb (flow, constraints and ECO),
-on the RTL of commit 28197ea, and the hand-off views were written at commit
-2a564e1, whose flow is the same. The measured areas are given in the next table.
+four-state simulation. Nothing stands in `signoff/pending`. The figures
+below come from run r21, and the hand-off views were written from its
+databases at the same commit. Only documents and run records were
+committed after it. The measured areas are given in the next table.
 
 | Level | Cell area | Die area | Final utilization |
 |---|---|---|---|
@@ -43,7 +41,7 @@ on the RTL of commit 28197ea, and the hand-off views were written at commit
 ## Targets and results
 
 The next table sets the specification's targets against the measured
-figures, all from run r18. Bench figures are from the sign-off bench check.
+figures, all from run r21. Bench figures are from the sign-off bench check.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -83,13 +81,24 @@ Nothing is pending. The weaknesses below are listed in the release notes too.
 - The top's own sign-off reads the partitions by their abstracts and so
   counts the latest member input from the partition pin, about 260 ps
   earlier than the registers' mean. Flat timing holds those inputs (+12.2 ps
-  at SS, record r18).
+  at SS, records r18 and r21).
 - Hold margins are thin (+1.5 ps in the partition, +3.3 ps in the top). The
   partition's ECO still times its port budgets against the SDC written at
   its tree step.
-- Any make target through `member-final` (such as `make layout-check`)
-  writes the partition's GDS again with a new date, so the top's finish stage
-  runs again and the top's `levels` check needs a new partition sign-off run.
+- Sign-off adds the specification's macro power to each macro's own
+  Liberty power, so its drop analysis draws 6.15 mW for each register file
+  where the specification takes 1.2 mW. Power by group, with the macros
+  counted both ways, is in the integration notes, section 3.
+- Of the hold buffers on scan links, 741 in the partition and 918 in the top
+  serve links whose capture clock comes 13 to 47 ps after the launch clock,
+  so sign-off itself needs them (record r20).
+- The top's ECO session reads its worst setup slack at -358.8 ps, on a
+  scan input into a partition's `rx_clk` chain that the flow SDC bounds as
+  a crossing; sign-off times it in `shift` alone, where it passes. The
+  ECO's summary line therefore shows no real setup miss of the top
+  (record r21).
+- No assertion ties the overhead trackers' CRC payload tap to the data
+  delay.
 - The top's M7 straps place one pair on the partitions' centre line, where
   the drop analysis draws each partition's current.
 - The top's mutant survivors are explained in record r04. The partition has
@@ -127,8 +136,10 @@ timing ECO (`make member-eco`, `make top-eco`), writes the partition's views
 (`make member-abstract`), runs both sign-off configurations and then the
 project's own checks: the layout check, the scan shift simulation, the
 four-state simulation, flat timing (`scripts/flat_timing.sh`) and the clock
-table (`scripts/clock_table.py`). It takes about four hours on eight
-threads. Other targets:
+table (`scripts/clock_table.py`), and ends by checking that no build file
+that sign-off read has changed since (`scripts/judged_inputs.py`). A release
+is judged with `make signoff SIGNOFF_FLAGS=--release`. From a clean checkout
+it takes about two and a half hours on eight threads. Other targets:
 `make member-final` and `make top-final` (each level to GDS without its
 ECO), `make model` (the reference model's figures), `make scan-shift` and
 `make fourstate`.
@@ -152,4 +163,5 @@ other count rebuilds every stage.
 | `designs/` | The sign-off's design description of each level |
 | `doc/` | Specification, interface, integration notes, design review and release notes |
 | `runs/` | Run records and layout pictures |
-| `scripts/` | The layout check against the floorplan and scan targets, flat timing, the clock table, the clock entry measurement, the hold-buffer classes and the hand-off manifest |
+| `scripts/` | The layout check against the floorplan and scan targets, flat timing, the clock table, the clock entry measurement, the hold-buffer classes, the scan-link hold comparison, power by group, the worst-path excerpts, the check of sign-off's inputs and the hand-off manifest |
+| `tests/` | Cases written by the reference model, the model's tests, the scan shift and four-state simulations, and the bench at `TRACKERS` = 2 (`tests/trackers/run.sh`) |
