@@ -12,7 +12,10 @@ which was not made for the reason given in its row. Findings A1 to A3 came
 from a review of the area-recovery plan of release 1.1 (two trackers, fewer
 scan-link hold buffers and a smaller outline) against release 1.0. A2 is
 covered in release 1.0.1, A1 has its baseline measured there, and the fixes
-of A1 and A3 belong to release 1.1.
+of A1 and A3 belong to release 1.1. Findings B1 to B16 came from a review of
+the revised specification of release 1.1 by a reviewer who was given only
+the requirements and that specification, before the RTL and flow were
+changed.
 
 Each finding is given in the next table with its severity, the fix now in the
 Gimli-FXT specification or planned for release 1.1, and the test or run that
@@ -220,6 +223,105 @@ on the RTL and on the netlists of both levels in the sign-off of release
 |     | each word's blocks with the next   |          | them.                                  |                                        |
 |     | word's decisions and every checked |          |                                        |                                        |
 |     | frame counts a CRC error.          |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B1  | The specification builds the       | medium   | Sections 6.1, 6.2 and 8 and the        | Floorplan check (CI and layout check), |
+|     | partition with two trackers, but   |          | summary table give the figures of the  | records r24 and r25.                   |
+|     | its outline, flop and chain        |          | two-tracker build. The chain count of  |                                        |
+|     | figures are those of the           |          | 1.0 is kept, every chain within 1,000  |                                        |
+|     | four-tracker build, so the outline |          | flops.                                 |                                        |
+|     | does not follow from its own rule. |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B2  | Coordinates derived from the 1.0   | low      | Every position is placed by query from | Clock table at SS and FF and IR drop   |
+|     | outline (strap centre line, top    |          | the built outline, and the trunk plan  | of the release run, record r25.        |
+|     | strip, partition rows, trunk and   |          | takes the partition latency measured   |                                        |
+|     | gate sites, partition latency in   |          | on the new routed partition before the |                                        |
+|     | the trunk plan) go stale on a      |          | top's tree.                            |                                        |
+|     | smaller partition.                 |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B3  | One CRC datapath for two pairs     | medium   | Section 1.2 states that each pair      | Bench run overhead (frame-aligned      |
+|     | does not say that the remainder is |          | keeps its own CRC remainder, block     | instances, CRC error on the waiting    |
+|     | kept per pair. A shared remainder  |          | index and error count, and only the    | pair) at TRACKERS = 2.                 |
+|     | would mix the frames of            |          | update logic is shared.                |                                        |
+|     | frame-aligned instances and count  |          |                                        |                                        |
+|     | an error on every clean frame.     |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B4  | A held block could meet a new      | low      | None needed. A pair in search presents | Bench runs overhead and markers at     |
+|     | block of the same tracker, for     |          | no block to the CRC, and a pair out of | TRACKERS = 2.                          |
+|     | example from a pair in search that |          | search presents one at its expected    |                                        |
+|     | sees marker-like blocks in         |          | overhead positions only, at least ten  |                                        |
+|     | consecutive cycles, and be lost.   |          | cycles apart. Section 1.2 says so.     |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B5  | If the calendar majority or the    | medium   | Section 1.2 states that C and the      | Bench runs phase and markers at        |
+|     | instance number came from the CRC  |          | instance number are read from the      | TRACKERS = 2.                          |
+|     | tap, the waiting pair would switch |          | marker block by each pair's own        |                                        |
+|     | calendars one cycle late and       |          | decode, beside the lock decision, and  |                                        |
+|     | filter two blocks against the      |          | never from the CRC path.               |                                        |
+|     | wrong slot map.                    |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B6  | A commit that changes R or an rx   | low      | A reset clears the held block with the | Bench runs commits and resets. No run  |
+|     | reset in the cycle in which a      |          | tracker. A restart leaves it, and its  | places a commit in the waiting cycle,  |
+|     | block waits is not specified.      |          | check uses the lock recorded with its  | and the locked bench takes no new case |
+|     |                                    |          | event, exactly as an undeferred block  | in this release (listed).              |
+|     |                                    |          | of the same cycle would. Section 1.2   |                                        |
+|     |                                    |          | says so.                               |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B7  | An assertion that reads only the   | low      | The assertion checks every block that  | Bench run overhead at TRACKERS = 2,    |
+|     | blocks served at once misses a     |          | the CRC takes, the held copy in the    | where the deferred path is taken. A    |
+|     | held block taken from the wrong    |          | cycle in which it is loaded.           | scratch copy with the tap ahead of the |
+|     | stage.                             |          |                                        | data delay fails on the assertion      |
+|     |                                    |          |                                        | (tests/trackers/run.sh --early-tap,    |
+|     |                                    |          |                                        | record r23).                           |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B8  | Which corner decides the later     | medium   | Chains are ordered by the early clock  | Sign-off shift hold at FF and SS, and  |
+|     | branch is not stated. A branch     |          | arrival at the fast corner, the hold   | the hold buffers by class at the tree  |
+|     | later at SS through buffers can be |          | corner.                                | step and routed (records r24 and r25). |
+|     | earlier at FF through wire.        |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B9  | Depth-first order shares the clock | medium   | Section 8 claims the shared path for   | Scan-link hold buffers by class        |
+|     | only inside one parent. At a       |          | links inside one leaf net only. A link | against r20, and the count of links    |
+|     | change of subtree, a link shares   |          | between subtrees is repaired as any    | between leaf nets (records r24 and     |
+|     | only the path above a higher node  |          | other, because the flow and sign-off   | r25).                                  |
+|     | and can still need delay.          |          | time its skew alike.                   |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B10 | The smaller margins had no value,  | medium   | The order is tree, alignment,          | Record r22 (the measurement), sign-off |
+|     | and the flow's order of alignment, |          | restitch, repair, at both corners. The | shift hold at SS and FF of the release |
+|     | restitch and repair was not        |          | margins are the 1% point of the        | run (record r25).                      |
+|     | stated.                            |          | scan-link slack lost from global       |                                        |
+|     |                                    |          | routing to routing on the 1.0.1        |                                        |
+|     |                                    |          | databases, 5 ps in the partition and 9 |                                        |
+|     |                                    |          | ps at the top, and the routed ECO      |                                        |
+|     |                                    |          | keeps 2.1 ps for the port difference.  |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B11 | The routed ECO could erode scan    | medium   | The ECO swaps threshold flavours only  | Sign-off shift hold at SS and FF, scan |
+|     | links repaired to a small margin.  |          | and adds no cell or flop. It now holds | shift through all 38 chains of the     |
+|     |                                    |          | scan links to 2.1 ps and every other   | routed netlists (record r25).          |
+|     |                                    |          | endpoint to its own target, with the   |                                        |
+|     |                                    |          | routed parasitics and a freshly read   |                                        |
+|     |                                    |          | SDC.                                   |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B12 | With scan_en held at 1 the timer   | medium   | Sign-off times those registers in      | Sign-off clocks and constrained checks |
+|     | may pass no clock through the      |          | shift mode. The flow leaves scan_en    | in shift mode at SS and FF (record     |
+|     | gates, so flops behind them would  |          | free so that its repair sees them      | r25).                                  |
+|     | go untimed in shift.               |          | (finding R11).                         |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B13 | A synchronizer's first stage may   | low      | As in 1.0 the first stage only drives  | Sign-off crossings check on the routed |
+|     | drive a scan link to a distant     |          | the next SI, and a chain that would    | netlists (record r25).                 |
+|     | flop, and a cut may fall on it.    |          | end on a first stage ends on its last  |                                        |
+|     |                                    |          | other flop, with its length kept.      |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B14 | Chain ends in tree order can lie   | low      | The port buffers stay, and design      | Sign-off slew, capacitance and fanout, |
+|     | far from the scan ports, with long |          | repair at global routing buffers long  | and setup at SS, of the release run    |
+|     | wires on a flop output.            |          | links.                                 | (record r25).                          |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B15 | CI checks the chains at placement, | low      | The restitch writes the chain report   | Layout check and scan shift through    |
+|     | before the restitch, and chains of |          | again, and the layout check and the    | all 38 chains of the release run       |
+|     | different length invert            |          | scan shift read the routed database    | (record r25).                          |
+|     | differently.                       |          | and that report.                       |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| B16 | The 531 west pins need 76.46 um of | low      | The outline keeps the partition at     | Floorplan check of the release run     |
+|     | edge at three M4 tracks a pin, and |          | least 76.46 um tall, ahead of the 2.3  | (record r25).                          |
+|     | a smaller partition could fall     |          | : 1 shape.                             |                                        |
+|     | below it.                          |          |                                        |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 
 An RTL simulation cannot show metastability, so the resets run checks only

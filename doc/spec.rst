@@ -48,16 +48,35 @@ one lane pair (lanes p and p + 4) once its overhead phase is found.
 The overhead trackers follow each instance: marker search and overhead lock,
 multiframe lock from the OMF bit, the CRC-16 of overhead blocks 0 to 2, the
 calendar in use by majority of the three C copies, and the calendar position
-(slot 0 to 19, repetition 0 to R - 1) of each block. The parameter
-``TRACKERS`` sets the number of trackers per partition. It can be 2 to 4, and
-with fewer than 4 some trackers serve two lane pairs in turn. Throughput is
-the same for each value. The partition is built with 4, one tracker for each
-lane pair, so that no tracker is shared in time. Synthesis of the partition
+(slot 0 to 19, repetition 0 to R - 1) of each block. Each lane pair has its
+own lock state and position counter. The parameter ``TRACKERS`` sets the
+number of trackers per partition (2 to 4), and the partition is built with 2,
+so each tracker serves two lane pairs and shares one CRC datapath between
+them. Throughput is the same for every value. Synthesis of the partition
 gives 27,036, 27,354 and 27,712 cells at 2, 3 and 4 trackers (run "Tracker
 count against the cell estimate"). Every value is above the 25,000-cell
-estimate, and 2 would come nearest it, for 2.4% fewer cells. The value was
-fixed at RTL freeze, before these counts were taken. A data delay holds the
-blocks until the tracker decision for their lane pair is ready.
+estimate, and 2 comes nearest it.
+
+Every pair makes its filter decisions (lock, overhead, instance and calendar
+position) two cycles after its blocks enter the tracker bank, one cycle for
+the marker decode and one for the decision register, and this latency does
+not depend on ``TRACKERS``. A data delay of exactly two stages holds the
+blocks beside the decisions, so that the slot filter sees each block with its
+own decisions. The CRC takes its payload from the last stage of that delay,
+in the cycle in which the decision register flags the block as overhead.
+Each pair reads the instance number and the C copies from its own marker
+block, beside its lock decision, and keeps its own CRC remainder, overhead
+block index and error count. A tracker shares only the CRC update logic
+between its pairs. A pair presents overhead blocks to it only once out of
+search, at its expected overhead positions, so one pair's blocks are at
+least ten cycles apart. When both pairs of a shared tracker present an
+overhead block in the same cycle, the first pair is served at once and the
+block of the second pair is held for one cycle. A reset clears the held
+block. A restart leaves it, and its check uses the lock recorded with it. That extra cycle lies on the CRC and overhead-field
+status path alone, never on the data or the filter decisions. In simulation
+an assertion checks that every block that the CRC takes as overhead block 0
+of a pair whose marker decode fired is itself a marker, the held block
+included, so a tap or delay that is one stage off fails the simulation.
 
 Lock is decided per block. A pair that has found a marker waits for the
 confirming marker one overhead frame later, and a miss there returns it to
@@ -678,5 +697,43 @@ partition therefore has 8 chains, seven on ``rx_clk`` and one on
 6 + 4 x 8 = 38 bits wide. The partition's core domain has four asynchronous
 flops because its read side has a synchronizer of its own for the rx reset.
 The flow swaps in the scan flops after the floorplan and stitches the chains
-after global placement, in serpentine order across bands of 5.4 um. Shift
-runs at 100 MHz with the clock gates held open by ``scan_en``.
+after global placement, in serpentine order across bands of 5.4 um, which
+keeps the chain wires short while the cells are placed. Shift runs at 100 MHz
+with the clock gates held open by ``scan_en``.
+
+Once the clock tree is built, each domain's chains are stitched again in the
+order of the tree. The domain's scan flops are taken leaf net by leaf net, in
+depth-first order of the tree with the later branch first by the early
+arrival at FF, and cut into the same number of chains as before, of equal
+length. The flops of one leaf net follow each other by location. Links
+inside one leaf net then share their whole clock path, so common-path credit
+leaves no clock pessimism on them, and a link from one branch to the next
+captures on the earlier branch. A link between subtrees shares only the path
+above their common node and is repaired like any other. The chain count, the
+1,000-flop limit, one clock domain per chain and the ports stay as given
+above, and no chain ends on a synchronizer's first stage.
+
+Hold repair keeps 15 ps over the hold check on every functional endpoint,
+at both corners. A scan link between flops has no logic, and after routing
+the flow's hold slack on it equals sign-off's, while port links differ by up
+to 2.05 ps (run "Hold-buffer baseline on the r18 databases"). Scan-link
+endpoints (SI pins, ``scan_out`` ports and the top's partition ``scan_in``
+pins) are therefore repaired to a smaller margin, which covers the loss of
+their slack from global routing to the routed database. On the release 1.0
+databases that loss reached 4.8 ps in the partition and 8.4 ps at the top on
+1% of the links from flops (run "Scan-link slack from tree step to
+routing"). The tree step aims at the same margin, and global routing repairs
+what the tree step's estimate missed. The margins are given in the next
+table. The routed ECO holds scan links to 2.1 ps, which covers the port
+difference, and every other endpoint to its own target.
+
+==================  ==========================  ================  ================
+Step                Functional endpoints        Scan links,       Scan links, top
+                                                partition
+==================  ==========================  ================  ================
+Clock tree          15 ps                       5 ps              9 ps
+Global routing      15 ps                       5 ps              9 ps
+Routed ECO          0 ps partition, 15 ps top   2.1 ps            2.1 ps
+==================  ==========================  ================  ================
+
+Sign-off times shift hold at SS and FF with the full 10 ps uncertainty.
