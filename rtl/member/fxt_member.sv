@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module fxt_member #(
-  parameter int TRACKERS = 4
+  parameter int TRACKERS = 2
 ) (
   // West, member PHY
   input  logic         rx_clk,

@@ -70,6 +70,7 @@ module fxt_oh_tracker #(
   logic             serve_locked;
   logic             serve_waited;
   logic [63:0]      serve_payload;
+  logic [2*PAIRS-1:0] tap_first;
 
   if (PAIRS == 1) begin : g_direct
     logic [1:0] pick;
@@ -97,6 +98,7 @@ module fxt_oh_tracker #(
     assign serve_waited  = 1'b0;
     assign serve_payload = ({64{pick[0]}} & payload[63:0])
                          | ({64{pick[1]}} & payload[127:64]);
+    assign tap_first = pick & {2{pick_index == 2'd0}};
   end else begin : g_shared
     logic [3:0]  pick;
     logic [1:0]  pick_index;
@@ -149,6 +151,23 @@ module fxt_oh_tracker #(
                          | ({64{pick[1]}} & payload[127:64])
                          | ({64{pick[2]}} & payload[191:128])
                          | ({64{pick[3]}} & payload[255:192]);
+    assign tap_first = (pick & {4{pick_index == 2'd0}})
+                     | ({4{defer_valid && defer_index == 2'd0}} & {defer_second, !defer_second, 2'b00});
+  end
+
+  // The CRC reads the last data delay stage in the cycle after the event.
+  // A marker decoded for overhead block 0 must be the block found there,
+  // which holds only while the delay equals the decision latency.
+  logic [2*PAIRS-1:0] marker_seen;
+
+  always_ff @(posedge clk) begin
+    marker_seen <= marker;
+  end
+
+  for (genvar lane = 0; lane < 2*PAIRS; lane++) begin : g_tap_check
+    tap_is_marker: assert property (@(posedge clk) disable iff (rst)
+      tap_first[lane] && marker_seen[lane]
+      |-> payload[64*lane +: 8] == 8'h4B && payload[64*lane+32 +: 4] == 4'h5);
   end
 
   // -- CRC over overhead blocks 0 to 2 --------------------------------------

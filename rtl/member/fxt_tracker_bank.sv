@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module fxt_tracker_bank #(
-  parameter int TRACKERS = 4
+  parameter int TRACKERS = 2
 ) (
   input  logic         clk,
   input  logic         rst,

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# run.sh  Testbench with two shared trackers in a scratch copy
+# run.sh  Testbench on tracker variants in a scratch copy
 # -----------------------------------------------------------------------------
 
 set -euo pipefail
@@ -8,6 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 copy=${TMPDIR:-/tmp}/fxt_trackers
 mutant=0
+early_tap=0
 bench=""
 configs=(fxt_member gimli_fxt)
 
@@ -15,9 +16,10 @@ while (($#)); do
   case $1 in
     --copy)   copy=$2; shift ;;
     --mutant) mutant=1 ;;
+    --early-tap) early_tap=1 ;;
     --bench)  bench=$2; shift ;;
     --level)  configs=("$2"); shift ;;
-    *) echo "usage: $0 [--copy DIR] [--mutant] [--bench REV] [--level fxt_member|gimli_fxt]" >&2; exit 2 ;;
+    *) echo "usage: $0 [--copy DIR] [--mutant | --early-tap] [--bench REV] [--level fxt_member|gimli_fxt]" >&2; exit 2 ;;
   esac
   shift
 done
@@ -53,19 +55,26 @@ if [[ -n $bench ]]; then
   echo "bench    tb/ from $bench"
 fi
 
-# Parameter and mutant
-edit "$copy/rtl/member/fxt_member.sv" \
-  "  parameter int TRACKERS = 4" \
-  "  parameter int TRACKERS = 2"
-echo "edit     fxt_member TRACKERS = 2"
-
+# Parameter or fault. Without a fault the copy is built with four trackers,
+# the value of release 1.0, and must pass. A fault keeps the two trackers of
+# the design and must make a bench run fail.
 if ((mutant)); then
   edit "$copy/rtl/member/fxt_oh_tracker.sv" \
     "      hold_payload <= defer_second ? payload[255:192] : payload[191:128];" \
     "      hold_payload <= defer_second ? payload[191:128] : payload[255:192];"
   echo "edit     fxt_oh_tracker deferred payload select swapped"
   checks=design,bench
+elif ((early_tap)); then
+  edit "$copy/rtl/member/fxt_tracker_bank.sv" \
+    "      assign pair_payload[p][k]     = trk_data[66*LANE +: 64];" \
+    "      assign pair_payload[p][k]     = in_data[66*LANE +: 64];"
+  echo "edit     fxt_tracker_bank CRC payload tapped ahead of the data delay"
+  checks=design,bench
 else
+  edit "$copy/rtl/member/fxt_member.sv" \
+    "  parameter int TRACKERS = 2" \
+    "  parameter int TRACKERS = 4"
+  echo "edit     fxt_member TRACKERS = 4"
   checks=design,bench,coverage
 fi
 
@@ -79,17 +88,17 @@ for name in "${configs[@]}"; do
   result=$?
   set -e
 
-  # The mutant counts as caught only when a bench run fails, not the build
-  if ((mutant)); then
+  # A fault counts as caught only when a bench run fails, not the build
+  if ((mutant || early_tap)); then
     failed=$(python3 -c '
 import json, sys
 bench = json.load(open(sys.argv[1]))["checks"]["bench"]
 print(" ".join(item["name"] for item in bench["items"] if item["name"].startswith("run/") and item["status"] == "fail"))
 ' "$out/report.json")
     if [[ -n $failed ]]; then
-      echo "TRACKERS $name: mutant caught by $failed"
+      echo "TRACKERS $name: fault caught by $failed"
     else
-      echo "TRACKERS FAIL  $name: mutant not caught, no bench run failed"
+      echo "TRACKERS FAIL  $name: fault not caught, no bench run failed"
       status=1
     fi
   elif ((result != 0)); then
