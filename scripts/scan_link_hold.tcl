@@ -27,9 +27,17 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set out_path [file normalize [link_setting LINK_OUT]]
 file delete -force $out_path
 
+set parasitics spef
+if {[info exists ::env(LINK_PARASITICS)] && [string trim $::env(LINK_PARASITICS)] ne ""} {
+  set parasitics [string trim $::env(LINK_PARASITICS)]
+}
+if {$parasitics ni {spef placement global_route}} {
+  link_fail "LINK_PARASITICS is $parasitics, not spef, placement or global_route"
+}
+
 set database [link_file [link_setting LINK_ODB]]
-set spef     [link_file [link_setting LINK_SPEF]]
-set nldm     [file join [link_setting FLOW_HOME] platforms asap7 lib NLDM]
+set platform [file join [link_setting FLOW_HOME] platforms asap7]
+set nldm     [file join $platform lib NLDM]
 
 # The level decides the macros' views, so the block name is read first
 set peek [odb::dbDatabase_create]
@@ -74,24 +82,56 @@ foreach {corner kit} {slow SS fast FF} {
 # Design, parasitics and constraints
 # =============================================================================
 
-# The session is set up as the ECO's: the SDC at load, propagated clocks, the
-# final SPEF for both corners, then the SDC again once the wires are in, so
-# that the port budgets count from the routed tree's mean arrival.
 set ::env(FXT_SDC_DIR) [file join $root constraints $level]
 set flow_sdc [link_file [file join $::env(FXT_SDC_DIR) flow.sdc]]
 
 read_db $database
-read_sdc $flow_sdc
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+
+# With the final SPEF the session is set up as the ECO's: the SDC at load,
+# propagated clocks, the SPEF for both corners, then the SDC again once the
+# wires are in, so that the port budgets count from the routed tree's mean
+# arrival.
+if {$parasitics eq "spef"} {
+  set spef [link_file [link_setting LINK_SPEF]]
+  read_sdc $flow_sdc
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  source $flow_sdc
 }
-set ::clock_tree_built 1
-source $flow_sdc
+
+# With placement parasitics the session is set up as the tree step's repair,
+# with the platform's RC and clock wires on M5. The repair had its wires
+# estimated before it read the SDC again, so the port budgets here also count
+# from the estimated tree.
+if {$parasitics eq "placement"} {
+  read_sdc $flow_sdc
+  source [link_file [file join $platform setRC.tcl]]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  source $flow_sdc
+  estimate_parasitics -placement
+}
+
+# The global route step keeps the SDC that the tree step wrote and never
+# reads flow.sdc again. The step writes that SDC out unchanged beside its
+# database (5_1_grt.sdc).
+if {$parasitics eq "global_route"} {
+  read_sdc [link_file [file rootname $database].sdc]
+  source [link_file [file join $platform setRC.tcl]]
+  set_propagated_clock [all_clocks]
+  if {![grt::have_routes]} {
+    link_fail "$database holds no global routes"
+  }
+  estimate_parasitics -global_routing
+}
 
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
-    link_fail "clock [get_name $clock] is not propagated after the SDC was read again"
+    link_fail "clock [get_name $clock] is not propagated"
   }
 }
 
@@ -271,4 +311,4 @@ set handle [open $out_path.[pid] w]
 puts $handle [join $lines \n]
 close $handle
 file rename -force $out_path.[pid] $out_path
-puts "scan links: [dict size $expected] endpoints of $level written to $out_path"
+puts "scan links: [dict size $expected] endpoints of $level ($parasitics) written to $out_path"
