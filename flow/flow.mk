@@ -55,7 +55,7 @@ VIEWS          = $(FXT_WORK)/abstract
 
 member-synth:
 	$(call MEMBER_STAGE,synth)
-	$(MEMBER_DONE)
+	$(MEMBER_DONE) --stage synth
 
 $(FXT_WORK)/outline/fxt_member.mk: $(MEMBER_REPORTS)/synth_stat.txt
 	mkdir -p $(dir $@)
@@ -64,11 +64,11 @@ $(FXT_WORK)/outline/fxt_member.mk: $(MEMBER_REPORTS)/synth_stat.txt
 member-floorplan: member-synth
 	$(MAKE) -f $(FXT_FLOW_MK) $(FXT_WORK)/outline/fxt_member.mk
 	$(call MEMBER_STAGE,floorplan)
-	$(MEMBER_DONE)
+	$(MEMBER_DONE) --stage floorplan
 
 member-place: member-floorplan
 	$(call MEMBER_STAGE,place)
-	$(MEMBER_DONE)
+	$(MEMBER_DONE) --stage place
 	$(MAKE) -f $(FXT_FLOW_MK) $(MEMBER_REPORTS)/fxt_placed.txt
 
 $(MEMBER_RESULTS)/3_place.odb:
@@ -79,15 +79,15 @@ $(MEMBER_REPORTS)/fxt_placed.txt: $(MEMBER_RESULTS)/3_place.odb
 
 member-cts: member-place
 	$(call MEMBER_STAGE,cts)
-	$(MEMBER_DONE)
+	$(MEMBER_DONE) --stage cts
 
 member-route: member-cts
 	$(call MEMBER_STAGE,route)
-	$(MEMBER_DONE)
+	$(MEMBER_DONE) --stage route
 
 member-final: member-route
 	$(call MEMBER_STAGE,finish)
-	$(MEMBER_DONE)
+	$(MEMBER_DONE) --stage finish
 
 # =============================================================================
 # Timing ECO on the routed partition
@@ -98,6 +98,11 @@ member-final: member-route
 # the top and sign-off read. The flow's database is kept beside it, and the
 # ECO runs again when that database or the ECO script changes in content.
 MEMBER_ECO_RESULTS = $(FXT_WORK)/results/asap7/fxt_member/eco
+# Hold target (ps) of both ECOs on scan links, which time as in sign-off but
+# for the port budgets' reference register (up to 2.05 ps, r20)
+ECO_SCAN_HOLD_MARGIN = 2.1
+MEMBER_ECO_INPUTS  = $(FXT_ROOT)/flow/gimli_fxt/eco.tcl $(FXT_ROOT)/flow/repair.tcl \
+                     $(FXT_ROOT)/constraints/fxt_member/flow.sdc $(FXT_ROOT)/constraints/fxt_member/common.tcl
 MEMBER_FINALS      = odb gds v def spef sdc
 
 .PHONY: member-eco
@@ -105,7 +110,7 @@ MEMBER_FINALS      = odb gds v def spef sdc
 member-eco: member-final
 	mkdir -p $(MEMBER_ECO_RESULTS)
 	final=$$(sha256sum < $(MEMBER_RESULTS)/6_final.odb | cut -c1-64); \
-	script=$$(sha256sum < $(FXT_ROOT)/flow/gimli_fxt/eco.tcl | cut -c1-64); \
+	script=$$({ cat $(MEMBER_ECO_INPUTS); echo $(ECO_SCAN_HOLD_MARGIN); } | sha256sum | cut -c1-64); \
 	if [ "$$final $$script" = "$$(cat $(MEMBER_ECO_RESULTS)/applied 2>/dev/null)" ]; then exit 0; fi; \
 	if [ "$$final" != "$$(cut -d' ' -f1 $(MEMBER_ECO_RESULTS)/applied 2>/dev/null)" ]; then \
 	  for kind in $(MEMBER_FINALS); do \
@@ -114,9 +119,11 @@ member-eco: member-final
 	fi; \
 	rm -f $(MEMBER_ECO_RESULTS)/applied $(MEMBER_ECO_RESULTS)/6_1_* $(MEMBER_ECO_RESULTS)/6_final.* && \
 	cp $(MEMBER_ECO_RESULTS)/6_flow.odb $(MEMBER_ECO_RESULTS)/6_eco_in.odb && \
-	cp $(MEMBER_ECO_RESULTS)/6_flow.sdc $(MEMBER_ECO_RESULTS)/6_eco_in.sdc && \
+	cp $(FXT_ROOT)/constraints/fxt_member/flow.sdc $(MEMBER_ECO_RESULTS)/6_eco_in.sdc && \
 	cp $(MEMBER_ECO_RESULTS)/6_flow.spef $(MEMBER_ECO_RESULTS)/6_eco_in.spef && \
-	$(MEMBER) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_eco run RUN_SCRIPT=$(FXT_ROOT)/flow/gimli_fxt/eco.tcl && \
+	$(MEMBER) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_eco FXT_ECO_FRESH_SDC=1 \
+	  FXT_ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) \
+	  run RUN_SCRIPT=$(FXT_ROOT)/flow/gimli_fxt/eco.tcl && \
 	$(MEMBER) FLOW_VARIANT=eco do-6_report do-gds && \
 	cp $(MEMBER_ECO_RESULTS)/6_1_fill.sdc $(MEMBER_ECO_RESULTS)/6_final.sdc && \
 	for kind in $(MEMBER_FINALS); do \
@@ -153,7 +160,7 @@ member-image:
 
 top-synth: $(VIEWS)/fxt_member.lef
 	$(call TOP_STAGE,synth)
-	$(TOP_DONE)
+	$(TOP_DONE) --stage synth
 
 $(FXT_WORK)/outline/gimli_fxt.mk: $(TOP_REPORTS)/synth_stat.txt $(VIEWS)/fxt_member.lef
 	mkdir -p $(dir $@)
@@ -162,11 +169,11 @@ $(FXT_WORK)/outline/gimli_fxt.mk: $(TOP_REPORTS)/synth_stat.txt $(VIEWS)/fxt_mem
 top-floorplan: top-synth
 	$(MAKE) -f $(FXT_FLOW_MK) $(FXT_WORK)/outline/gimli_fxt.mk
 	$(call TOP_STAGE,floorplan)
-	$(TOP_DONE)
+	$(TOP_DONE) --stage floorplan
 
 top-place: top-floorplan
 	$(call TOP_STAGE,place)
-	$(TOP_DONE)
+	$(TOP_DONE) --stage place
 	$(MAKE) -f $(FXT_FLOW_MK) $(TOP_REPORTS)/fxt_placed.txt
 
 $(TOP_RESULTS)/3_place.odb:
@@ -174,15 +181,15 @@ $(TOP_RESULTS)/3_place.odb:
 
 top-cts: top-place
 	$(call TOP_STAGE,cts)
-	$(TOP_DONE)
+	$(TOP_DONE) --stage cts
 
 top-route: top-cts
 	$(call TOP_STAGE,route)
-	$(TOP_DONE)
+	$(TOP_DONE) --stage route
 
 top-final: top-route
 	$(call TOP_STAGE,finish)
-	$(TOP_DONE)
+	$(TOP_DONE) --stage finish
 
 # =============================================================================
 # Timing ECO on the routed top
@@ -196,14 +203,14 @@ TOP_ECO_RESULTS = $(FXT_WORK)/results/asap7/gimli_fxt/eco
 # setup slack that its hold swaps keep
 TOP_ECO_HOLD_MARGIN = 15
 TOP_ECO_INPUTS  = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
-                  $(FXT_ROOT)/flow/gimli_fxt/eco.tcl $(FXT_ROOT)/constraints/gimli_fxt/flow.sdc \
+                  $(FXT_ROOT)/flow/gimli_fxt/eco.tcl $(FXT_ROOT)/flow/repair.tcl $(FXT_ROOT)/constraints/gimli_fxt/flow.sdc \
                   $(FXT_ROOT)/constraints/gimli_fxt/common.tcl
 
 .PHONY: top-eco
 
 top-eco: top-final
 	mkdir -p $(TOP_ECO_RESULTS)
-	{ cat $(TOP_ECO_INPUTS); echo $(TOP_ECO_HOLD_MARGIN); } | sha256sum > $(TOP_ECO_RESULTS)/inputs.new
+	{ cat $(TOP_ECO_INPUTS); echo $(TOP_ECO_HOLD_MARGIN) $(ECO_SCAN_HOLD_MARGIN); } | sha256sum > $(TOP_ECO_RESULTS)/inputs.new
 	if ! cmp -s $(TOP_ECO_RESULTS)/inputs.new $(TOP_ECO_RESULTS)/inputs.sha256 \
 	    || [ ! -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
 	  rm -f $(TOP_ECO_RESULTS)/inputs.sha256 $(TOP_ECO_RESULTS)/6_* && \
@@ -211,6 +218,7 @@ top-eco: top-final
 	  cp $(FXT_ROOT)/constraints/gimli_fxt/flow.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc && \
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef && \
 	  $(TOP) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_eco FXT_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FXT_ECO_FRESH_SDC=1 \
+	    FXT_ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) \
 	    run RUN_SCRIPT=$(FXT_ROOT)/flow/gimli_fxt/eco.tcl && \
 	  $(TOP) FLOW_VARIANT=eco do-6_report do-gds && \
 	  mkdir -p $(FXT_WORK)/reports/asap7/gimli_fxt/eco && \

@@ -102,11 +102,16 @@ set ::clock_tree_built 1
 source $::env(FXT_SDC_DIR)/flow.sdc
 estimate_parasitics -placement
 
+source $::env(FXT_ROOT)/flow/scan_order.tcl
+estimate_parasitics -placement
+
 # Data delay stages and scan links are flop to flop, so several thousand
 # endpoints need hold buffers. The kit's hold buffers (HB*) give more delay
 # per cell than BUFx2 and are freed for this repair, and the buffer limit is
 # raised from its default of 20% of the instances.
 unset_dont_use [get_lib_cells HB*]
+source $::env(FXT_ROOT)/flow/repair.tcl
+set ::env(FXT_SCAN_HOLD_MARGIN) $::env(FXT_SCAN_HOLD_MARGIN_CTS)
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -23,3 +23,7 @@ foreach pattern $::env(DONT_USE_CELLS) {
 }
 set ::env(DONT_USE_CELLS) $dont_use
 unset_dont_use [get_lib_cells HB*]
+
+# Scan links keep the margin of routed parasitics over global routing's
+source $::env(FXT_ROOT)/flow/repair.tcl
+set ::env(FXT_SCAN_HOLD_MARGIN) $::env(FXT_SCAN_HOLD_MARGIN_GRT)

@@ -41,7 +41,8 @@ STAGES = {
         ("place",     "3_", "3_place.odb",
          ["flow/scan_stitch.tcl", "flow/supplies.tcl", "flow/report_placed.tcl"]),
         ("cts",       "4_", "4_cts.odb",
-         ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/align.tcl"]),
+         ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/align.tcl", "flow/scan_order.tcl",
+          "flow/repair.tcl"]),
         ("route",     "5_", "5_route.odb", ["flow/pre_grt.tcl"]),
         ("finish",    "6_", "6_final.odb", []),
     ],
@@ -59,7 +60,7 @@ STAGES = {
           "flow/report_placed.tcl"]),
         ("cts",       "4_", "4_cts.odb",
          ["flow/gimli_fxt/trunk.tcl", "flow/gimli_fxt/post_cts.tcl", "flow/post_cts.tcl",
-          "flow/align.tcl"]),
+          "flow/align.tcl", "flow/scan_order.tcl", "flow/repair.tcl"]),
         ("route",     "5_", "5_route.odb", ["flow/pre_grt.tcl", "flow/pre_drt.tcl"]),
         ("finish",    "6_", "6_final.odb", ["build/flow/results/asap7/fxt_member/base/6_final.gds"]),
     ],
@@ -148,7 +149,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=["check", "record"])
     parser.add_argument("--design", required=True, choices=sorted(STAGES))
-    parser.add_argument("--stage", help="stage that make asks for (check only)")
+    parser.add_argument("--stage", help="stage that make asks for, or that it built")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "flow")
     arguments = parser.parse_args()
 
@@ -164,18 +165,20 @@ def main():
         print(f"stamps: {error}", file=sys.stderr)
         return 2
 
+    names = [name for name, _, _, _ in hashes]
+    if arguments.stage not in names:
+        print(f"stamps: {arguments.action} needs --stage, one of {' '.join(names)}", file=sys.stderr)
+        return 2
+
+    # A run records the stages up to the one that it built. A later stage
+    # keeps its stamp, so that a change to its own inputs still reruns it.
     if arguments.action == "record":
         stamps.mkdir(parents=True, exist_ok=True)
         (stamps / "settings").write_text(settings + "\n")
-        for name, prefix, key, value in hashes:
+        for name, prefix, key, value in hashes[:names.index(arguments.stage) + 1]:
             if (results / key).exists():
                 (stamps / name).write_text(value + "\n")
         return 0
-
-    names = [name for name, _, _, _ in hashes]
-    if arguments.stage not in names:
-        print(f"stamps: check needs --stage, one of {' '.join(names)}", file=sys.stderr)
-        return 2
 
     kept_stages = []
     for name, prefix, key, value in hashes:

@@ -79,6 +79,11 @@ export FXT_SCAN_CLOCKS       = rx_clk rx_clk rx_clk rx_clk rx_clk rx_clk rx_clk 
 # =============================================================================
 
 export HOLD_SLACK_MARGIN      = 15
+# Scan links, whose routed hold slack in the flow equals sign-off's, keep
+# only the 1% point of their slack loss from global route to routing, 4.8 ps
+# here (r22). The tree step aims at the same margin.
+export FXT_SCAN_HOLD_MARGIN_CTS = 5
+export FXT_SCAN_HOLD_MARGIN_GRT = 5
 export PRE_CTS_TCL            = $(FXT_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # Small gated groups got 70 um leaf nets and 81 ps of clock slew at TT

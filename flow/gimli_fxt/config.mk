@@ -82,6 +82,11 @@ export FXT_SCAN_CLOCKS       = core_clk core_clk core_clk core_clk core_clk core
 # =============================================================================
 
 export HOLD_SLACK_MARGIN      = 15
+# Scan links, whose routed hold slack in the flow equals sign-off's, keep
+# only the 1% point of their slack loss from global route to routing, 8.4 ps
+# here (r22). The tree step aims at the same margin.
+export FXT_SCAN_HOLD_MARGIN_CTS = 9
+export FXT_SCAN_HOLD_MARGIN_GRT = 9
 export PRE_CTS_TCL            = $(FXT_FLOW)/gimli_fxt/trunk.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20

@@ -28,11 +28,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
 }
 
-# The top reads its constraints afresh once the wires are annotated, so that
-# its port budgets count from the register nearest the routed tree's mean
-# arrival, as sign-off's do. The SDC that the flow wrote still names the
-# register nearest the mean of the tree step (_36306_ in r18, where sign-off
-# took _35257_ at FF).
+# Both levels read their constraints afresh once the wires are annotated,
+# so that the port budgets count from the register nearest the routed tree's
+# mean arrival, as sign-off's do. The SDC that the flow wrote still names the
+# register nearest the mean of the tree step (_36306_ at the top in r18,
+# where sign-off took _35257_ at FF).
 if {[info exists ::env(FXT_ECO_FRESH_SDC)]} {
   set ::clock_tree_built 1
   source $::env(FXT_SDC_DIR)/flow.sdc
@@ -175,37 +175,49 @@ proc eco_setup_at {inst} {
 
 # Hold: each cell on a path under the target goes one flavour slower, and is
 # set back if that costs setup anywhere, or takes its outputs under the
-# setup guard. The top asks for a margin (FXT_ECO_HOLD_MARGIN, ps), because
-# sign-off times each corner alone and references its port budgets to
-# another register than this two-corner session does. Its worst hold came
-# 6.4 ps under this session's, on a port path (r18).
+# setup guard
+proc eco_hold_rounds {hold_target setup_guard} {
+  for {set round 0} {$round < 4} {incr round} {
+    set swapped 0
+    foreach inst [eco_failing_cells min $hold_target] {
+      set master [[$inst getMaster] getName]
+      set flavour [eco_flavour $master]
+      set slower [dict get {SL L L R R R} $flavour]
+      if {$slower eq $flavour} { continue }
+      set setup_before [sta::worst_slack_cmd max]
+      set local_before [eco_setup_at $inst]
+      if {![eco_swap $inst $slower]} { continue }
+      if {[sta::worst_slack_cmd max] < min(0.0, $setup_before)
+          || [eco_setup_at $inst] < min($setup_guard, $local_before)} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        puts $::report "  [$inst getName] back to $master for setup"
+        continue
+      }
+      incr swapped
+    }
+    puts $::report "hold round $round (target $hold_target ps): $swapped cells swapped slower"
+    if {!$swapped} { break }
+  }
+}
+
+# The top asks for a margin (FXT_ECO_HOLD_MARGIN, ps), because sign-off times
+# each corner alone and references its port budgets to another register than
+# this two-corner session does. Its worst hold came 6.4 ps under this
+# session's, on a port path (r18). Scan links have no logic and time here as
+# in sign-off, so they only keep FXT_ECO_SCAN_HOLD_MARGIN, which covers the
+# port budgets' reference, and are held out of the first rounds.
 set hold_target 0.0
 set setup_guard 0.0
 if {[info exists ::env(FXT_ECO_HOLD_MARGIN)]} {
   set hold_target $::env(FXT_ECO_HOLD_MARGIN)
   set setup_guard $::env(FXT_ECO_HOLD_MARGIN)
 }
-for {set round 0} {$round < 4} {incr round} {
-  set swapped 0
-  foreach inst [eco_failing_cells min $hold_target] {
-    set master [[$inst getMaster] getName]
-    set flavour [eco_flavour $master]
-    set slower [dict get {SL L L R R R} $flavour]
-    if {$slower eq $flavour} { continue }
-    set setup_before [sta::worst_slack_cmd max]
-    set local_before [eco_setup_at $inst]
-    if {![eco_swap $inst $slower]} { continue }
-    if {[sta::worst_slack_cmd max] < min(0.0, $setup_before)
-        || [eco_setup_at $inst] < min($setup_guard, $local_before)} {
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      puts $report "  [$inst getName] back to $master for setup"
-      continue
-    }
-    incr swapped
-  }
-  puts $report "hold round $round: $swapped cells swapped slower"
-  if {!$swapped} { break }
-}
+source $::env(FXT_ROOT)/flow/repair.tcl
+set scan_ends [scan_link_ends]
+set_false_path -hold -to $scan_ends
+eco_hold_rounds $hold_target $setup_guard
+unset_path_exceptions -hold -to $scan_ends
+eco_hold_rounds $::env(FXT_ECO_SCAN_HOLD_MARGIN) $setup_guard
 
 eco_summary after
 close $report
