@@ -111,8 +111,13 @@ set_output_delay {*}$core_outside -min 0   $config_outputs
 
 # The top's own chains come first and run on core_clk. Each member then has
 # eight ports, timed against its recovered clock and core_clk because its
-# stitch order decides which chain runs on which clock.
+# stitch order decides which chain runs on which clock. The flow times each
+# port on its chain's clock alone (the partition's seven rx_clk chains, then
+# its core_clk chain), because a core_clk launch into an rx_clk chain is
+# bounded as a crossing, which shift never exercises, and would stand as the
+# worst setup path of every session.
 set member_chains 8
+set member_chain_clocks {rx rx rx rx rx rx rx core}
 set top_chains [expr {[llength [get_ports {scan_in[*]}]] - 4 * $member_chains}]
 
 for {set chain 0} {$chain < $top_chains} {incr chain} {
@@ -131,14 +136,24 @@ foreach clock $rx_clocks {
     lappend scan_inputs  {*}[get_ports "scan_in\[$chain\]"]
     lappend scan_outputs {*}[get_ports "scan_out\[$chain\]"]
   }
-  set_input_delay  {*}$core_outside     -max 300 $scan_inputs
-  set_input_delay  {*}$core_outside     -min 0   $scan_inputs
-  set_input_delay  {*}$outside($clock) -max 300 $scan_inputs  -add_delay
-  set_input_delay  {*}$outside($clock) -min 0   $scan_inputs  -add_delay
-  set_output_delay {*}$core_outside     -max 300 $scan_outputs
-  set_output_delay {*}$core_outside     -min 0   $scan_outputs
-  set_output_delay {*}$outside($clock) -max 300 $scan_outputs -add_delay
-  set_output_delay {*}$outside($clock) -min 0   $scan_outputs -add_delay
+  if {$fxt_mode eq "flow"} {
+    foreach input $scan_inputs output $scan_outputs chain_clock $member_chain_clocks {
+      set reference [expr {$chain_clock eq "rx" ? $outside($clock) : $core_outside}]
+      set_input_delay  {*}$reference -max 300 $input
+      set_input_delay  {*}$reference -min 0   $input
+      set_output_delay {*}$reference -max 300 $output
+      set_output_delay {*}$reference -min 0   $output
+    }
+  } else {
+    set_input_delay  {*}$core_outside     -max 300 $scan_inputs
+    set_input_delay  {*}$core_outside     -min 0   $scan_inputs
+    set_input_delay  {*}$outside($clock) -max 300 $scan_inputs  -add_delay
+    set_input_delay  {*}$outside($clock) -min 0   $scan_inputs  -add_delay
+    set_output_delay {*}$core_outside     -max 300 $scan_outputs
+    set_output_delay {*}$core_outside     -min 0   $scan_outputs
+    set_output_delay {*}$outside($clock) -max 300 $scan_outputs -add_delay
+    set_output_delay {*}$outside($clock) -min 0   $scan_outputs -add_delay
+  }
   incr member
 }
 
@@ -163,8 +178,22 @@ if {$fxt_mode eq "func"} {
   set_false_path -to [get_ports {scan_out[*]}]
 }
 
-# scan_en changes only between shift and capture, so the flow gives it the
-# whole cycle. The members' recovered-clock registers see it as a bounded crossing.
+# Scan ports carry data only while the chains shift at 100 MHz, and with
+# scan_en low no flop reads SI. The flow gives these paths seven cycles (at
+# most 9 ns on either clock, within the 10 ns shift period) and keeps hold at
+# the launch edge. scan_en itself changes only between shift and capture,
+# with the clocks at the shift rate, so its paths into every domain get 7 ns
+# in place of a cycle or the crossing bound. Timed at the functional rate, a
+# port into the far partition would stand as the flow's worst setup path.
+if {$fxt_mode eq "flow"} {
+  set_multicycle_path -setup 7 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -hold  6 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -setup 7 -to   [get_ports {scan_out[*]}]
+  set_multicycle_path -hold  6 -to   [get_ports {scan_out[*]}]
+  set_max_delay 7000 -from [get_ports scan_en]
+}
+
+# scan_en enters at the core clock's mean arrival
 if {$fxt_mode eq "flow"} {
   set_input_delay {*}$core_outside 0 [get_ports scan_en]
 }
