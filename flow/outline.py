@@ -25,6 +25,9 @@ MEMBER_UTILIZATION = 0.54
 MEMBER_ASPECT = 2.3
 MEMBER_MARGIN = 1.08
 
+# The 531 west pins on M4 alone need three 48 nm tracks each
+MEMBER_MIN_HEIGHT = 531 * 3 * 0.048
+
 TOP_ASPECT = 1.4
 TOP_EDGE = 5.0
 TOP_CHANNEL = 10.0
@@ -68,8 +71,10 @@ def member(args):
     a = MEMBER_ASPECT
     b = -margin * (a + 1)
     c = margin * margin - core_area
-    die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    die_height = max((-b + math.sqrt(b * b - 4 * a * c)) / (2 * a), MEMBER_MIN_HEIGHT)
     core_height = round((die_height - margin) / ROW_HEIGHT) * ROW_HEIGHT
+    if core_height + margin < MEMBER_MIN_HEIGHT:
+        core_height += ROW_HEIGHT
     die_height = round(core_height + margin, 3)
     die_width = round(round(die_height * MEMBER_ASPECT / SITE_WIDTH) * SITE_WIDTH, 3)
 

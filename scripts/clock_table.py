@@ -38,10 +38,11 @@ def read_plan(path):
     if not path.is_file():
         raise InputError(f"missing trunk plan {path}")
     decimal = r"-?\d+(?:\.\d+)?"
+    site = rf"(?:{decimal}|(?:strip|clk[0-3]|mid01|mid23|port)(?:[-+]{decimal})?)"
     forms = {
-        "node":    rf"node\s+(\S+)\s+(\S+)\s+({decimal})\s+({decimal})\s+(\S+)",
-        "tap":     rf"tap\s+(\S+)\s+(\S+)\s+({decimal})\s+({decimal})\s+(\S+)",
-        "gate":    rf"gate\s+(\S+)\s+(\S+)\s+({decimal})\s+({decimal})\s+(\S+)",
+        "node":    rf"node\s+(\S+)\s+(\S+)\s+({site})\s+({site})\s+(\S+)",
+        "tap":     rf"tap\s+(\S+)\s+(\S+)\s+({site})\s+({site})\s+(\S+)",
+        "gate":    rf"gate\s+(\S+)\s+(\S+)\s+({site})\s+({site})\s+(\S+)",
         "block":   rf"block\s+(\S+)\s+(core_clk|rx_clk[0-3])\s+({decimal})\s+({decimal})",
         "window":  rf"window\s+(\S+)\s+(core_clk|rx_clk[0-3])\s+(gates|top|u_member[0-3])"
                    rf"\s+({decimal})\s+({decimal})\s+({decimal})\s+({decimal})\s+({decimal})",

@@ -22,10 +22,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 # Each partition's current enters its M6 pins and runs along them to the
 # nearest M7 strap. At a pitch of 10.8 um that run gave 4.35% of drop, so
 # the straps stand at 5.4 um. The drop analysis draws a partition's whole
-# current at its centre (x = 94.122 um), on the M6 pins either side of it,
-# and with the nearest VDD strap 1.43 um away that gave 2.21% (r17). The
-# offset centres one VSS and VDD pair on that line, 0.336 um either side.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset 0.906
+# current at its centre, on the M6 pins either side of it, and with the
+# nearest VDD strap 1.43 um away that gave 2.21% (r17). The offset, which
+# pdngen counts from the core edge to the first strap's centre, puts one VSS
+# and VDD pair on the partitions' centre line, 0.336 um either side.
+set member_box  [[[ord::get_db_block] findInst u_member0] getBBox]
+set member_mid  [ord::dbu_to_microns [expr {([$member_box xMin] + [$member_box xMax]) / 2}]]
+set core_west   [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set pair_offset [expr {fmod($member_mid - 0.336 - $core_west, 5.4)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4  -offset $pair_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

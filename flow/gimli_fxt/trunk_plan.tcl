@@ -50,6 +50,53 @@ while {[gets $plan_file line] >= 0} {
 }
 close $plan_file
 
+# =============================================================================
+# Sites by query
+# =============================================================================
+
+# Sites are given from the built floorplan: "strip" is the top strip's west
+# edge, "clkN" the core_clk pin of partition N, "mid01" and "mid23" the
+# midpoints between two such pins, "port" the core_clk port, each with an
+# optional offset in um.
+proc trunk_anchors {} {
+  set block [ord::get_db_block]
+  set anchors [dict create strip $::env(FXT_STRIP_X)]
+  for {set member 0} {$member < 4} {incr member} {
+    set inst [$block findInst u_member$member]
+    if {$inst eq "NULL" || ![$inst isPlaced]} {
+      utl::error FLW 952 "trunk plan: u_member$member is not placed"
+    }
+    lassign [[$inst findITerm core_clk] getAvgXY] found x y
+    dict set anchors clk$member [ord::dbu_to_microns $y]
+  }
+  dict set anchors mid01 [expr {([dict get $anchors clk0] + [dict get $anchors clk1]) / 2.0}]
+  dict set anchors mid23 [expr {([dict get $anchors clk2] + [dict get $anchors clk3]) / 2.0}]
+  set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  dict set anchors port [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return $anchors
+}
+
+proc trunk_resolve {anchors value} {
+  if {[string is double -strict $value]} {
+    return $value
+  }
+  if {![regexp {^([a-z]+[0-9]*)([-+][0-9.]+)?$} $value -> anchor offset] || ![dict exists $anchors $anchor]} {
+    utl::error FLW 953 "trunk plan: unknown site $value"
+  }
+  return [expr {[dict get $anchors $anchor] + ($offset eq "" ? 0.0 : $offset)}]
+}
+
+set trunk_anchors [trunk_anchors]
+foreach list_name {::trunk_nodes ::trunk_gates ::trunk_taps} {
+  set resolved {}
+  foreach entry [set $list_name] {
+    dict set entry x [trunk_resolve $trunk_anchors [dict get $entry x]]
+    dict set entry y [trunk_resolve $trunk_anchors [dict get $entry y]]
+    lappend resolved $entry
+  }
+  set $list_name $resolved
+}
+
 # Lower left corner on the nearest free site of a row, searched outward along
 # the row and then in the rows above and below
 proc trunk_site {block master x_um y_um} {
