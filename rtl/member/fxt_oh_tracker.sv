@@ -164,11 +164,15 @@ module fxt_oh_tracker #(
     marker_seen <= marker;
   end
 
-  for (genvar lane = 0; lane < 2*PAIRS; lane++) begin : g_tap_check
-    tap_is_marker: assert property (@(posedge clk) disable iff (rst)
-      tap_first[lane] && marker_seen[lane]
-      |-> payload[64*lane +: 8] == 8'h4B && payload[64*lane+32 +: 4] == 4'h5);
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2*PAIRS; lane++) begin
+      if (!rst && tap_first[lane] && marker_seen[lane]) begin
+        tap_is_marker: assert (payload[64*lane +: 8] == 8'h4B && payload[64*lane+32 +: 4] == 4'h5);
+      end
+    end
   end
+`endif
 
   // -- CRC over overhead blocks 0 to 2 --------------------------------------
 
