@@ -164,10 +164,20 @@ module fxt_oh_tracker #(
     marker_seen <= marker;
   end
 
+  // A netlist simulation starts from random flop contents, so the check
+  // waits for the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2*PAIRS; lane++) begin
-      if (!rst && tap_first[lane] && marker_seen[lane]) begin
+      if (reset_seen && !rst && tap_first[lane] && marker_seen[lane]) begin
         tap_is_marker: assert (payload[64*lane +: 8] == 8'h4B && payload[64*lane+32 +: 4] == 4'h5);
       end
     end
