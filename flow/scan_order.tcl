@@ -190,7 +190,20 @@ foreach clock [lsort -unique $chain_clocks] {
         [$flop findITerm QN] connect $previous
       }
     }
-    set out_pin [$out_sink findITerm A]
+    # The placement stitch moved its last flop's output, functional loads
+    # included, onto a new net named after the port, and left the flop's
+    # own net name on the port. The names go back, so that checks which
+    # name a register by its net see the functional name.
+    set out_pin  [$out_sink findITerm A]
+    set inner    [$block findNet scan_out_${port}_buffered]
+    set port_net [[$block findBTerm "scan_out\[$port\]"] getNet]
+    if {$inner ne "NULL" && $inner ne $port_net && ![llength [$inner getBTerms]]} {
+      set inner_name [$inner getName]
+      set port_name  [$port_net getName]
+      $inner rename ${inner_name}_swap
+      $port_net rename $inner_name
+      $inner rename $port_name
+    }
     $out_pin disconnect
     $out_pin connect $previous
 
