@@ -104,6 +104,47 @@ foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
 }
 puts $report "clock buffers swapped to SLVT: $swapped"
 
+# Port registers: sign-off holds each register at a port within 50 ps of the
+# port registers' mean clock arrival at SS. Wide leaves can leave a few far
+# registers just over, so the leaf buffer of any port register more than
+# 45 ps after the mean takes its SLVT flavour. Arrivals here carry the 5%
+# late derate, as the mean does. Scan ports are left out, as in sign-off's
+# functional mode.
+set functional_inputs  {}
+set functional_outputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match {scan_*} [get_name $port]]} { lappend functional_inputs $port }
+}
+foreach port [all_outputs] {
+  if {![string match {scan_*} [get_name $port]]} { lappend functional_outputs $port }
+}
+set port_registers {}
+foreach cell [concat [get_fanout -from $functional_inputs -endpoints_only -only_cells] \
+                     [get_fanin -to $functional_outputs -startpoints_only -only_cells]] {
+  if {[string match SDFH* [get_property $cell ref_name]] && [lsearch -exact $port_registers $cell] < 0} {
+    lappend port_registers $cell
+  }
+}
+set arrivals {}
+foreach cell $port_registers {
+  lappend arrivals [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
+}
+set swapped 0
+if {[llength $arrivals]} {
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach cell $port_registers arrival $arrivals {
+    if {$arrival - $mean <= 45.0} { continue }
+    set driver [[[sta::sta_to_db_pin [get_pins -of_objects $cell -filter "name == CLK"]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [eco_flavour [[$inst getMaster] getName]] ne "SL"} {
+      incr swapped [eco_swap $inst SL]
+    }
+  }
+  puts $report [format "port registers: %d, mean clock arrival %.1f ps" [llength $port_registers] $mean]
+}
+puts $report "port register leaf buffers swapped to SLVT: $swapped"
+
 # Cells of the failing paths, collected before any swap, since a swap
 # leaves the paths found before it unreadable
 proc eco_failing_cells {side {slack_max 0}} {
