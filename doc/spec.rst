@@ -18,15 +18,16 @@ and registers are given in the Gimli-FXT interface specification, and this
 document does not repeat them.
 
 The levels are summarized in the next table. The plan column holds the
-estimates made before the RTL. The measured column holds the cell counts of
-the first synthesis (run "Both levels placed"), with buffers and tie cells.
-Without them the top has 20,825 cells and the partition 25,869 logic cells.
+estimates made before the RTL. The measured column holds the synthesized
+cell counts with buffers and tie cells, for the top from its first synthesis
+(run "Both levels placed", 20,825 cells without them) and for the partition
+at two trackers (run "Trackers at two, with the tap check").
 
 ===========  ==============  ==================  ================  ===========================  ======  =========
 Level        Module          Cells, plan         Cells, measured   Macros                       Layers  IR share
 ===========  ==============  ==================  ================  ===========================  ======  =========
 Top          ``gimli_fxt``   15,000 of its own   22,696            2 x ``fakeram7_256x32``      M1-M7   2.0%
-Partition    ``fxt_member``  25,000 each         27,712 each       9 x ``fakeregfile_64x64``    M1-M6   1.0%
+Partition    ``fxt_member``  25,000 each         27,047 each       9 x ``fakeregfile_64x64``    M1-M6   1.0%
 ===========  ==============  ==================  ================  ===========================  ======  =========
 
 
@@ -210,7 +211,15 @@ figures that rest on them are estimates. The flow's own SDC leaves
 ``scan_en`` free, because a test enable held at 1 stops the static timer from
 passing clock edges through the gates and would leave the gated flops
 untimed during hold repair in shift. The sign-off modes hold it by case
-analysis.
+analysis. Because that SDC times shift paths at the functional clocks, the
+top's flow gives the paths from its ``scan_in`` ports and to its
+``scan_out`` ports seven cycles for setup, at most 9 ns on either clock and
+within the 10 ns shift period, with hold at the launch edge. With
+``scan_en`` at 0 no flop reads its SI pin, so these ports carry no
+functional data. ``scan_en`` itself changes only between shift and capture,
+so its paths get 7 ns in place of a cycle or the crossing bound. The flow times each partition scan port on the clock of
+its own chain (seven ``rx_clk`` chains, then the ``core_clk`` chain), where
+the sign-off modes time it on both.
 
 2.3  Resets
 -----------
@@ -546,24 +555,26 @@ with their pin edges (M4, on one side of each macro) facing logic channels.
 The read side and the output registers sit at the east edge.
 
 The built outline is sized by the flow from the synthesized area, as given in
-the next table (measured, run "Both levels placed"). Scan growth is the area
-of an ``SDFHx1`` over a ``DFFHQNx1`` (0.0729 um2) for each flop, and 15% of
-the logic is added for the clock tree and repair.
+the next table for the partition at two trackers (measured, run "Trackers at
+two, with the tap check"). Scan growth is the area of an ``SDFHx1`` over a
+``DFFHQNx1`` (0.0729 um2) for each flop, and 15% of the logic is added for
+the clock tree and repair.
 
 ===================================================  ===============
 Item                                                 Area
 ===================================================  ===============
-Synthesized area, 9 macros of 2,106.7 um2 included   5,984.6 um2
-Scan growth, 7,045 flops x 0.0729 um2                513.6 um2
-Clock tree and repair, 15% of 4,391.5 um2 of logic   658.7 um2
-Projected placed area                                7,156.9 um2
-Core at 54% utilization                              13,254 um2
+Synthesized area, 9 macros of 2,106.7 um2 included   5,905.6 um2
+Scan growth, 7,157 flops x 0.0729 um2                521.7 um2
+Clock tree and repair, 15% of 4,320.6 um2 of logic   648.1 um2
+Projected placed area                                7,075.4 um2
+Core at 54% utilization                              13,103 um2
 ===================================================  ===============
 
-The built partition die is 178.200 x 77.490 um (2.30 : 1). Its core of 176.04
-x 75.33 um lies 1.08 um inside the die edge and is rounded to whole rows,
-which gives a projected utilization of 54.0%. The placed partition measures
-50.0%.
+The built partition die is 176.958 x 76.950 um (2.30 : 1), against 178.200 x
+77.490 um with four trackers. Its core of 174.80 x 74.79 um lies 1.08 um
+inside the die edge and is rounded to whole rows, which gives a projected
+utilization of 54.1%. The die is never less than 76.46 um tall, so that the
+531 west pins keep three M4 tracks each (section 6.3).
 
 6.2  Die
 --------
@@ -593,28 +604,30 @@ merge in the middle. Its own cells and the two 351 um2 table macros take about
 boundary wiring of 572 read bits per partition.
 
 The built die follows the same rule from the partition die, as given in the
-next table (measured, run "Both levels placed"). Positions are rounded up to
-the 0.054 um site grid across and to the 0.270 um rows up the die.
+next table for release 1.1 (measured, run "Release 1.1 development build").
+Positions are rounded up to the 0.054 um site grid across and to the 0.270
+um rows up the die.
 
 ===================================================  ===============
 Item                                                 Size
 ===================================================  ===============
-Four partitions, 4 x 77.49 um                        309.96 um
+Four partitions, 4 x 76.95 um                        307.80 um
 Three channels between partitions, 3 x 10 um         30 um
 South and north margins, 2 x 5 um                    10 um
-Die height, rounded up to the 0.54 um rail pitch     350.460 um
-Die width, die height / 1.40 on the site grid        250.344 um
+Die height, rounded up to the 0.54 um rail pitch     348.300 um
+Die width, die height / 1.40 on the site grid        248.832 um
 Partition x                                          5.022 um
-Top strip from x = 5 + 178.2 + 10 um                 193.212 um
+Top strip from x = 5 + 176.958 + 10 um               191.970 um
 ===================================================  ===============
 
-The built die is 250.344 x 350.460 um (1 : 1.40). The outline places the
-partitions at x = 5.022 um and y = 5.130, 92.610, 180.090 and 267.570 um.
-After the macro placer's snapping they sit at y = 5.184, 92.736, 180.096 and
-267.648 um, which leaves channels of 9.87 to 10.06 um. The top strip is
-57.1 um wide. The top's own synthesized area is 3,901.4 um2 without the
-partitions, and projected as for the partition it needs 8,977 um2 at 54%
-utilization, which is 46% of the strip's 19,523 um2 of core.
+The built die is 248.832 x 348.300 um (1 : 1.40), against 250.344 x 350.460
+um with four trackers. The outline places the partitions at x = 5.022 um and
+y = 5.130, 92.070, 179.010 and 265.950 um. After the macro placer's snapping
+they sit at y = 5.184, 92.160, 179.136 and 265.920 um, which leaves channels
+of 9.83 to 10.03 um. The top strip is 56.9 um wide. The top's own
+synthesized area is 3,756.7 um2 without the partitions, and projected as for
+the partition it needs 8,668 um2 at 54% utilization, which is 45% of the
+strip's 19,308 um2 of core.
 
 6.3  Pins
 ---------
@@ -628,18 +641,18 @@ the top strip.
 ====================  ================================================  =====  ===========
 Edge                  Pins                                              Count  Spread over
 ====================  ================================================  =====  ===========
-Top west              Member k beside partition k, 531 each             2,124  4 x 77.5 um
-Top east              Line, pull, count words, ``core_clk``, reset      1,278  350.5 um
-Top north             Configuration streams                             70     57.1 um
-Top south             Scan                                              77     57.1 um
-Partition west        ``rx_*``                                          531    77.5 um
-Partition east        ``core_*``, ``rd_*``, ``cnt_*``, ``cfg_*``,       966    77.5 um
+Top west              Member k beside partition k, 531 each             2,124  4 x 77.0 um
+Top east              Line, pull, count words, ``core_clk``, reset      1,278  348.3 um
+Top north             Configuration streams                             70     56.9 um
+Top south             Scan                                              77     56.9 um
+Partition west        ``rx_*``                                          531    77.0 um
+Partition east        ``core_*``, ``rd_*``, ``cnt_*``, ``cfg_*``,       966    77.0 um
                       ``sts_*``, ``scan_*``
 ====================  ================================================  =====  ===========
 
 The densest rows are the west edges, where 531 pins on M4 alone give one pin
-per 146 nm, about three M4 tracks. The partition's east edge has 966 pins on
-77.5 um, which over M4 and M6 is one pin per 160 nm on each layer, or three
+per 145 nm, about three M4 tracks. The partition's east edge has 966 pins on
+77.0 um, which over M4 and M6 is one pin per 159 nm on each layer, or three
 M4 tracks and two and a half M6 tracks. The partition's pins reach 0.384 um
 into its outline, twice the top's, so that the top's router can land wires
 and vias on them clear of the partition's full-layer obstruction.
@@ -653,7 +666,7 @@ pins are on M6. The top adds M7 straps over the whole block, joined to the
 partitions' M6 pins, and its supply pins are on M7. The block is fed where the
 chip's M8 straps cross the block's M7 straps. The top's M7 straps stand in
 VSS and VDD pairs at a 5.4 um pitch, and one pair is centred on the
-partitions' vertical centre line (x = 94.122 um), because the drop analysis
+partitions' vertical centre line (x = 93.501 um), because the drop analysis
 draws each partition's current at its centre and carries it along the
 partition's M6 pins to the nearest straps.
 
@@ -679,18 +692,19 @@ here.
 Every functional register is a scan flop (``SDFH``, so the chains invert),
 except the asynchronous-reset flops of the reset synchronizers. Chains stay
 within one clock domain and hold at most 1,000 flops. The chain counts follow
-from the flop counts of the first synthesis, which are given in the next
-table beside the plan estimates (measured, run "Both levels placed").
+from the flop counts of synthesis, which are given in the next table beside
+the plan estimates (measured, the top in run "Both levels placed", the
+partition at two trackers in run "Trackers at two, with the tap check").
 
 ==================  ===============  ==============  ============  ======  ==============
 Domain              Flops, plan      Scan flops      Asynchronous  Chains  Longest chain
 ==================  ===============  ==============  ============  ======  ==============
-Partition rx_clk    4,500            6,408           2             7       916
+Partition rx_clk    4,500            6,520           2             7       932
 Partition core_clk  1,000            637             4             1       637
 Top core_clk        4,500            5,559           2             6       927
 ==================  ===============  ==============  ============  ======  ==============
 
-Seven chains are the fewest that hold the partition's 6,408 ``rx_clk``
+Seven chains are the fewest that hold the partition's 6,520 ``rx_clk``
 flops within the limit, and six the fewest for the top's 5,559. Each
 partition therefore has 8 chains, seven on ``rx_clk`` and one on
 ``core_clk``, and the top has 6 of its own. The top's scan ports are
