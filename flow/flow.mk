@@ -138,6 +138,7 @@ MEMBER_VIEW_ODB = $(firstword $(wildcard $(MEMBER_RESULTS)/6_final.odb) $(MEMBER
 # corners loaded the fast view takes the slow corner's clock to output.
 member-abstract: member-place
 	$(MAKE) -f $(FXT_FLOW_MK) $(VIEWS)/fxt_member.lef
+	if [ -f $(MEMBER_RESULTS)/6_final.odb ]; then $(MAKE) -f $(FXT_FLOW_MK) $(VIEWS)/fxt_member_latency.txt; fi
 
 $(VIEWS)/fxt_member.lef: $(MEMBER_VIEW_ODB)
 	mkdir -p $(VIEWS)
@@ -147,6 +148,23 @@ $(VIEWS)/fxt_member.lef: $(MEMBER_VIEW_ODB)
 	  RUN_LOG_NAME_STEM=fxt_abstract_typical run RUN_SCRIPT=$(FXT_ROOT)/flow/abstract.tcl
 	$(MEMBER) FXT_ODB=$< FXT_VIEWS=$(VIEWS) FXT_CORNER=slow \
 	  RUN_LOG_NAME_STEM=fxt_abstract_slow run RUN_SCRIPT=$(FXT_ROOT)/flow/abstract.tcl
+	if [ -f $(MEMBER_RESULTS)/6_final.odb ]; then $(MAKE) -f $(FXT_FLOW_MK) $(VIEWS)/fxt_member_latency.txt; fi
+
+# The partition's core_clk latency, which the top's tree adds behind each
+# regional gate, is measured on the routed partition alone with its SPEF and
+# a 45 ps pin slew, before the top's tree is built
+$(VIEWS)/fxt_member_latency.txt: $(MEMBER_RESULTS)/6_final.odb
+	rm -rf $(VIEWS)/entry && mkdir -p $(VIEWS)/entry/layout $(VIEWS)/entry/parasitics
+	ln -s $(MEMBER_RESULTS)/6_final.v $(VIEWS)/entry/layout/final.v
+	for corner in SS FF; do \
+	  ln -s $(MEMBER_RESULTS)/6_final.spef $(VIEWS)/entry/parasitics/$$corner.spef; \
+	  ENTRY_SCOPE=alone FLAT_MEMBER_OUT=$(VIEWS)/entry FLAT_CORNER=$$corner ENTRY_SLEW=45 FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_init -exit $(FXT_ROOT)/scripts/clock_entry.tcl > $(VIEWS)/entry/$$corner.log 2>&1 || exit 1; \
+	done
+	ss=$$(sed -n 's/^fxt_member register count [0-9]* earliest [0-9.]* mean \([0-9.]*\) .*/\1/p' $(VIEWS)/entry/SS.log); \
+	ff=$$(sed -n 's/^fxt_member register count [0-9]* earliest [0-9.]* mean \([0-9.]*\) .*/\1/p' $(VIEWS)/entry/FF.log); \
+	if [ -z "$$ss" ] || [ -z "$$ff" ]; then echo "no core_clk latency in $(VIEWS)/entry" >&2; exit 1; fi; \
+	echo "block     fxt_member   core_clk   $$ss   $$ff" > $@
 
 # The pictures are drawn from the final database once it exists
 member-image:

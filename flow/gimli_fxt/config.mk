@@ -72,6 +72,7 @@ export MAX_ROUTING_LAYER  = M7
 
 export PLACE_DENSITY         = 0.55
 export FXT_TRUNK_PLAN        = $(FXT_FLOW)/gimli_fxt/trunk_plan.txt
+export FXT_BLOCK_LATENCY     = $(FXT_VIEWS)/fxt_member_latency.txt
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FXT_FLOW)/gimli_fxt/gate_sites.tcl
 export POST_GLOBAL_PLACE_TCL = $(FXT_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FXT_FLOW)/supplies.tcl

@@ -50,6 +50,18 @@ while {[gets $plan_file line] >= 0} {
 }
 close $plan_file
 
+# The latency measured on the routed partition replaces the plan's figure
+if {[info exists ::env(FXT_BLOCK_LATENCY)] && [file exists $::env(FXT_BLOCK_LATENCY)]} {
+  set latency_file [open $::env(FXT_BLOCK_LATENCY)]
+  set fields [regexp -all -inline {\S+} [gets $latency_file]]
+  close $latency_file
+  if {[llength $fields] != 5 || [lindex $fields 0] ne "block" || ![string is double -strict [lindex $fields 3]]} {
+    utl::error FLW 964 "partition latency file $::env(FXT_BLOCK_LATENCY): $fields"
+  }
+  set ::trunk_block_latency [lindex $fields 3]
+  utl::info FLW 965 "partition core_clk latency [lindex $fields 3] ps at SS, measured"
+}
+
 # =============================================================================
 # Sites by query
 # =============================================================================
@@ -64,7 +76,7 @@ proc trunk_anchors {} {
   for {set member 0} {$member < 4} {incr member} {
     set inst [$block findInst u_member$member]
     if {$inst eq "NULL" || ![$inst isPlaced]} {
-      utl::error FLW 952 "trunk plan: u_member$member is not placed"
+      utl::error FLW 957 "trunk plan: u_member$member is not placed"
     }
     lassign [[$inst findITerm core_clk] getAvgXY] found x y
     dict set anchors clk$member [ord::dbu_to_microns $y]
@@ -81,7 +93,7 @@ proc trunk_resolve {anchors value} {
     return $value
   }
   if {![regexp {^([a-z]+[0-9]*)([-+][0-9.]+)?$} $value -> anchor offset] || ![dict exists $anchors $anchor]} {
-    utl::error FLW 953 "trunk plan: unknown site $value"
+    utl::error FLW 958 "trunk plan: unknown site $value"
   }
   return [expr {[dict get $anchors $anchor] + ($offset eq "" ? 0.0 : $offset)}]
 }
