@@ -12,18 +12,17 @@ which was not made for the reason given in its row. Findings A1 to A3 came
 from a review of the area-recovery plan of release 1.1 (two trackers, fewer
 scan-link hold buffers and a smaller outline) against release 1.0. A2 is
 covered in release 1.0.1, A1 has its baseline measured there, and the fixes
-of A1 and A3 belong to release 1.1. Findings B1 to B16 came from a review of
+of A1 and A3 are part of release 1.1. Findings B1 to B16 came from a review of
 the revised specification of release 1.1 by a reviewer who was given only
 the requirements and that specification, before the RTL and flow were
 changed.
 
 Each finding is given in the next table with its severity, the fix now in the
-Gimli-FXT specification or planned for release 1.1, and the test or run that
-covers it. The bench runs named are runs of the top-level testbench. All
-twelve bench runs (workload, resets, clock_stop, overhead, worst_schedule,
-add_remove, commits, config, phase, markers, packing and first_transfer) pass
-on the RTL and on the netlists of both levels in the sign-off of release
-1.0.1 (run r21).
+Gimli-FXT specification, and the test or run that covers it. The bench runs
+named are runs of the top-level testbench. All twelve bench runs (workload,
+resets, clock_stop, overhead, worst_schedule, add_remove, commits, config,
+phase, markers, packing and first_transfer) pass on the RTL and on the
+netlists of both levels in the sign-off of release 1.1 (run r25).
 
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 | ID  | Failing case                       | Severity | Fix                                    | Covered by                             |
@@ -190,38 +189,38 @@ on the RTL and on the netlists of both levels in the sign-off of release
 |     | figures and the 45 ps pin slew     |          |                                        |                                        |
 |     | behind them cannot be traced.      |          |                                        |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
-| A1  | Scan-link hold buffers come from   | high     | Release 1.1 sets the repair margin on  | Hold-buffer classes of both levels and |
-|     | the flow's 15 ps hold margin, not  |          | scan-link endpoints from the measured  | the flow-to-sign-off difference on     |
-|     | from skew. A bare QN to SI link at |          | flow-to-sign-off difference on such    | scan links, run r20 (release 1.0.1).   |
-|     | FF (about 28.3 ps clock to output, |          | links, with an optional re-order by FF | It found no difference between flops   |
-|     | 6.7 ps SI hold, 10 ps uncertainty) |          | arrival. The sign-off constraints stay | at FF, an SI hold of 5.4 ps, and 741   |
-|     | ends 3.4 ps short of that margin   |          | as they are. The baseline is classed   | partition and 918 top links that need  |
-|     | at zero skew, and re-stitching by  |          | on the r18 databases of both levels.   | delay for sign-off itself (capture 13  |
-|     | arrival gains at most about 0.06   |          |                                        | to 47 ps late). In release 1.1: the    |
-|     | ps a link, so the planned          |          |                                        | classes at the tree step and after     |
-|     | re-stitch would leave nearly every |          |                                        | routing, sign-off shift hold at SS and |
-|     | buffer. The plan's baseline        |          |                                        | FF, and the scan shift through all 38  |
-|     | (3,990) was r17's.                 |          |                                        | chains.                                |
+| A1  | Scan-link buffers come from the    | high     | Scan links are repaired to their own   | Records r20 (baseline: no              |
+|     | flow's 15 ps hold margin, not from |          | margin, the 1% point of their slack    | flow-to-sign-off difference between    |
+|     | skew. A bare QN to SI link at FF   |          | lost from global routing to routing (5 | flops at FF), r22 (margins) and r24    |
+|     | (about 28.3 ps clock to output,    |          | ps partition, 9 ps top, record r22),   | and r25 (scan-link hold buffers 4,321  |
+|     | 6.7 ps SI hold, 10 ps uncertainty) |          | and the routed ECO holds them to 2.1   | to 47 in the partition and 3,688 to 45 |
+|     | ends 3.4 ps short of that margin   |          | ps. The chains are stitched again in   | in the top, routed), sign-off shift    |
+|     | at zero skew, and re-stitching by  |          | clock-tree order after the tree. The   | hold at SS and FF and the scan shift   |
+|     | arrival gains at most about 0.06   |          | sign-off constraints stay as they are. | through all 38 chains (record r25).    |
+|     | ps a link, so the planned          |          | The baseline is classed on the r18     |                                        |
+|     | re-stitch would leave nearly every |          | databases of both levels.              |                                        |
+|     | buffer. The plan's baseline        |          |                                        |                                        |
+|     | (3,990) was r17's.                 |          |                                        |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
-| A2  | The bench never drives a shared    | high     | One existing bench run gets            | Bench run overhead, at ``TRACKERS`` =  |
-|     | tracker's collision path. Each     |          | frame-aligned instances, so that both  | 4 in sign-off and at 2 in a scratch    |
-|     | instance's first marker comes 37   |          | pairs of each shared tracker present   | copy, where the deferred branches are  |
-|     | cycles after the previous one, so  |          | overhead in one cycle, with a CRC      | taken and a mutant of the deferred     |
-|     | the two instances that one tracker |          | error injected on the waiting pair and | payload select is caught that the old  |
-|     | serves at ``TRACKERS`` = 2 never   |          | checked at the status registers.       | bench missed (run r19).                |
-|     | present overhead in the same       |          |                                        |                                        |
-|     | cycle, and a mutant that inverts   |          |                                        |                                        |
+| A2  | The bench never drives a shared    | high     | One existing bench run gets            | Bench run overhead, at TRACKERS = 4 in |
+|     | tracker's collision path. Each     |          | frame-aligned instances, so that both  | sign-off and at 2 in a scratch copy,   |
+|     | instance's first marker comes 37   |          | pairs of each shared tracker present   | where the deferred branches are taken  |
+|     | cycles after the previous one, so  |          | overhead in one cycle, with a CRC      | and the swapped payload select is      |
+|     | the two instances that one tracker |          | error injected on the waiting pair and | caught (run r19). In release 1.1,      |
+|     | serves at TRACKERS = 2 never       |          | checked at the status registers.       | built at 2, that mutant fails the      |
+|     | present overhead in the same       |          |                                        | overhead run on both levels (record    |
+|     | cycle, and a mutant that inverts   |          |                                        | r23).                                  |
 |     | the deferred payload select        |          |                                        |                                        |
 |     | survives every run.                |          |                                        |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
-| A3  | A data delay equal to the longest  | high     | Release 1.1 keeps the data delay at    | Release 1.1: bench runs overhead and   |
-|     | decision latency would misalign    |          | the pairs' 2-cycle latency at every    | workload at ``TRACKERS`` = 2, with the |
-|     | the filter at ``TRACKERS`` = 2.    |          | ``TRACKERS`` value, puts the extra     | assertion in every run. With the RTL   |
-|     | The pairs decide in 2 cycles, and  |          | cycle on the CRC status path only, and | of 1.0 all twelve runs pass at 2 (run  |
-|     | only the waiting pair's CRC takes  |          | derives the CRC payload tap from the   | r19), and no assertion ties the tap to |
-|     | a third, so a 3-stage delay pairs  |          | delay, with an assertion that ties     | the delay yet.                         |
-|     | each word's blocks with the next   |          | them.                                  |                                        |
-|     | word's decisions and every checked |          |                                        |                                        |
+| A3  | A data delay equal to the longest  | high     | The data delay stays at the pairs'     | All twelve bench runs at TRACKERS = 2  |
+|     | decision latency would misalign    |          | 2-cycle latency at every TRACKERS      | with the assertion, on RTL and         |
+|     | the filter at TRACKERS = 2. The    |          | value, the extra cycle lies on the CRC | netlists (record r25). A scratch copy  |
+|     | pairs decide in 2 cycles, and only |          | status path only, and the CRC takes    | with the tap ahead of the delay fails  |
+|     | the waiting pair's CRC takes a     |          | its payload from the delay's last      | all 24 runs of both levels on the      |
+|     | third, so a 3-stage delay pairs    |          | stage. An assertion checks that every  | assertion (tests/trackers/run.sh       |
+|     | each word's blocks with the next   |          | block the CRC takes as a marker is     | --early-tap, record r23).              |
+|     | word's decisions and every checked |          | one.                                   |                                        |
 |     | frame counts a CRC error.          |          |                                        |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 | B1  | The specification builds the       | medium   | Sections 6.1, 6.2 and 8 and the        | Floorplan check (CI and layout check), |
