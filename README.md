@@ -19,6 +19,16 @@ coloured by unit, as named in the key below it. Routing is not drawn.
 
 ## Status
 
+Release 1.1 (two overhead trackers, scan chains stitched again in
+clock-tree order, scan-link hold margins of their own, smaller outlines) is
+committed up to the design and flow, and its clean `make signoff` has not
+yet finished, so it is not signed off and has no figures here. Its
+development build (record r24) cut the scan-link hold buffers from 4,321 to
+47 in the partition and from 3,688 to 45 in the top, the partition die from
+13,809 to 13,617 um2 and the block from 87,736 to 86,668 um2. The status,
+figures and targets below are those of release 1.0.1, whose design and
+flow stay buildable from commit 79d537a.
+
 This is release 1.0.1 (`doc/release.rst`), the design of release 1.0
 (commit f6c0e09) built again. Both levels are signed off. One
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
