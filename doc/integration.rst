@@ -4,7 +4,7 @@ Gimli-FXT integration notes
 
 Gimli-FXT is delivered as one hard block, ``gimli_fxt``, with four placed
 copies of the hardened member partition ``fxt_member`` inside it. The block is
-250.344 x 350.460 um in ASAP7 and uses routing layers M1 to M7. The member
+248.832 x 348.300 um in ASAP7 and uses routing layers M1 to M7. The member
 PHYs abut its west edge, the framer and the count word consumer sit to the
 east, and the control fabric reaches it on the north edge. Port formats,
 register map and reset behaviour are given in the Gimli-FXT interface
@@ -91,18 +91,18 @@ of external delay in both modes. They count from the mean arrival of
 The block's supply pins are its M7 straps. The chip feeds them where its M8
 straps, at a 20 um pitch, cross the block's M7 straps, so the block needs no
 M8 inside its outline. The static IR-drop share of the block is 3% per rail,
-of which the top takes 2% and each partition 1%. The sign-off runs of runs
-r18 and r21 measure 0.82% (VSS) and 0.79% (VDD) in the partition and 0.75% (VSS) and
-0.60% (VDD) in the top, so the block's sums are 1.57% on VSS and 1.39% on
-VDD against 3%. The specification takes 1.2 mW for each of the 36
+of which the top takes 2% and each partition 1%. The sign-off run of
+release 1.1 (run r25) measures 0.55% (VSS) and 0.62% (VDD) in the partition
+and 1.42% on both rails in the top, so the block's sums are 1.97% on VSS and
+2.04% on VDD against 3%. The specification takes 1.2 mW for each of the 36
 ``fakeregfile_64x64`` and 0.8 mW for each of the two ``fakeram7_256x32`` in
 the drop analysis. Sign-off adds these figures to each macro's own power from
-the kit's typical Liberty (4.95 mW for a register file and 2.82 mW for a
-schedule RAM in the workload), so its drop analysis draws 6.15 mW and
+the kit's typical Liberty (4.94 mW for a register file and 2.82 mW for a
+schedule RAM in the workload), so its drop analysis draws 6.14 mW and
 3.62 mW for each, more than the specification takes.
 
 The workload power of each level is given by group in the next table, from
-sign-off's instance power report of run r21 (``scripts/power_groups.py``).
+sign-off's instance power report of run r25 (``scripts/power_groups.py``).
 Each partition copy counts at the partition's own total. The first column
 counts the macros as sign-off does, the second at the specification's
 figures alone. Both are estimates, because the kit's macro views are
@@ -112,22 +112,22 @@ corner.
 ============  ==============  ========  ================  ======================
 Level         Group           Cells     Sign-off (mW)     Specification (mW)
 ============  ==============  ========  ================  ======================
-fxt_member    macros          9         55.37             10.80
-fxt_member    registers       7,051     8.51              8.51
-fxt_member    clock network   824       5.50              5.50
-fxt_member    logic           21,866    3.20              3.20
-fxt_member    hold buffers    6,982     0.64              0.64
-fxt_member    total           36,732    73.20             28.64
-gimli_fxt     partitions      4         292.82            114.55
+fxt_member    macros          9         55.29             10.80
+fxt_member    registers       7,163     8.66              8.66
+fxt_member    clock network   767       5.09              5.09
+fxt_member    logic           21,266    3.40              3.40
+fxt_member    hold buffers    3,526     0.36              0.36
+fxt_member    total           32,731    72.81             28.32
+gimli_fxt     partitions      4         291.23            113.26
 gimli_fxt     macros          2         7.24              1.60
-gimli_fxt     registers       5,561     5.17              5.17
-gimli_fxt     clock network   1,364     6.57              6.57
-gimli_fxt     logic           21,014    6.29              6.29
-gimli_fxt     hold buffers    3,947     0.25              0.25
-gimli_fxt     total           31,892    318.34            134.43
+gimli_fxt     registers       5,561     5.13              5.13
+gimli_fxt     clock network   1,316     6.29              6.29
+gimli_fxt     logic           20,991    6.28              6.28
+gimli_fxt     hold buffers    824       0.04              0.04
+gimli_fxt     total           28,698    316.22            132.61
 ============  ==============  ========  ================  ======================
 
-The register files take 178 mW of the block's 318.3 mW by their Liberty
+The register files take 178 mW of the block's 316.2 mW by their Liberty
 views alone, so the block's power rests mostly on a macro model. Cells are
 counted without fillers, tap cells and decaps. The clock network holds the
 clock gates and the buffers of the trunk and trees, and logic holds every

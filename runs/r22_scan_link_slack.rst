@@ -49,14 +49,14 @@ The loss of hold slack at FF on links from a flop's QN to an SI pin is given
 in the next table, as the routed slack less the slack of the earlier step
 (ps, negative where routing lost slack).
 
-================================  ======  ======  ======  ======  ======  =======
-Links                             Count   Median  5%      1%      99%     Min
-================================  ======  ======  ======  ======  ======  =======
-Partition, tree step to routed    6,928   +0.01   -3.08   -8.89   +14.65  -55.08
-Partition, global route to routed 7,037   -0.72   -3.05   -4.80   +4.62   -18.35
-Top, tree step to routed          5,479   -0.12   -5.25   -11.79  +10.83  -35.29
-Top, global route to routed       5,553   -0.76   -4.09   -8.38   +7.54   -20.84
-================================  ======  ======  ======  ======  ======  =======
+=================================  ======  ======  ======  ======  ======  =======
+Links                              Count   Median  5%      1%      99%     Min
+=================================  ======  ======  ======  ======  ======  =======
+Partition, tree step to routed     6,928   +0.01   -3.08   -8.89   +14.65  -55.08
+Partition, global route to routed  7,037   -0.72   -3.05   -4.80   +4.62   -18.35
+Top, tree step to routed           5,479   -0.12   -5.25   -11.79  +10.83  -35.29
+Top, global route to routed        5,553   -0.76   -4.09   -8.38   +7.54   -20.84
+=================================  ======  ======  ======  ======  ======  =======
 
 The clock part of the slack (launch less capture, with the pessimism
 removed) moves most, from -6.9 to +9.9 ps (1% to 99%) in the partition

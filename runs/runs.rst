@@ -20,6 +20,10 @@ r18  fxt_member  sign-off   +16.6 SS               0         +1.5 FF    0       
 r18  gimli_fxt   sign-off   +9.8 SS                0         +3.3 FF    0         0    4,661 + 55,937
 r21  fxt_member  sign-off   +16.6 SS               0         +1.5 FF    0         0    5,416 + 2,107
 r21  gimli_fxt   sign-off   +9.8 SS                0         +3.3 FF    0         0    4,661 + 55,937
+r24  fxt_member  sign-off   +4.0 SS                0         +2.6 FF    0         0    5,022 + 2,107
+r24  gimli_fxt   sign-off   +0.5 SS                0         +6.2 FF    0         0    4,286 + 55,170
+r25  fxt_member  sign-off   +0.05 SS               0         +1.3 FF    0         0    4,990 + 2,107
+r25  gimli_fxt   sign-off   +0.1 SS                0         +6.1 FF    0         0    4,341 + 55,170
 ===  ==========  =========  =====================  ========  =========  ========  ===  ==========================
 
 The testbench and sign-off runs that decided something are recorded too:
@@ -45,3 +49,11 @@ layout, so neither has a row.
 
 Record r12 compares the cell counts of the partition synthesized with
 ``TRACKERS`` = 2, 3 and 4. It stops at synthesis, so it has no row.
+
+The r24 rows give release 1.1's development build, built stage by stage,
+whose top sign-off failed checks that were then fixed (record r24). The r25
+rows give release 1.1, built by one ``make signoff`` from a clean checkout:
+both levels pass sign-off, while flat timing misses ``rx_clk`` setup by
+3.76 ps and the clock table finds regions outside the trunk plan's windows.
+Records r22 (scan-link slack from the tree step to routing) and r23 (trackers
+at two, testbench runs only) built no layout, so neither has a row.

@@ -12,107 +12,114 @@ elastic buffer.
 
 ![Routed top level, coloured by unit](runs/gimli_fxt_routed.png)
 
-The picture shows the routed top level after its ECO (run r18; run r21
-draws the same picture byte for byte), with the four partitions as blocks on the west, the two schedule RAMs at mid-east, the
-`core_clk` trunk buffers and clock gates as markers and the top's own cells
-coloured by unit, as named in the key below it. Routing is not drawn.
+The picture shows the routed top level of release 1.1 after its ECO (run
+r25), with the four partitions as blocks on the west, the two schedule RAMs
+at mid-east, the `core_clk` trunk buffers and clock gates as markers and the
+top's own cells coloured by unit, as named in the key below it. Routing is
+not drawn.
 
 ## Status
 
-Release 1.1 (two overhead trackers, scan chains stitched again in
-clock-tree order, scan-link hold margins of their own, smaller outlines) is
-committed up to the design and flow, and its clean `make signoff` has not
-yet finished, so it is not signed off and has no figures here. Its
-development build (record r24) cut the scan-link hold buffers from 4,321 to
-47 in the partition and from 3,688 to 45 in the top, the partition die from
-13,809 to 13,617 um2 and the block from 87,736 to 86,668 um2. The status,
-figures and targets below are those of release 1.0.1, whose design and
-flow stay buildable from commit 79d537a.
-
-This is release 1.0.1 (`doc/release.rst`), the design of release 1.0
-(commit f6c0e09) built again. Both levels are signed off. One
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-79d537a built the partition `fxt_member` and the top level `gimli_fxt` from
-synthesis, each with its timing ECO, and ran every stage once (run r21). The
-installed `signoff` command gives `SIGNOFF PASS` with the release bars on
-both: 29 checks passed in the partition and 30 in the top. The project's own checks pass on the same
-databases: flat timing of the routed hierarchy, the clock table, the layout
-check of both levels, the scan shift through all 38 chains and the
-four-state simulation. Nothing stands in `signoff/pending`. The figures
-below come from run r21, and the hand-off views were written from its
-databases at the same commit. Only documents and run records were
-committed after it. The measured areas are given in the next table.
+This is release 1.1 (`doc/release.rst`), which recovers area from release
+1.0.1. The partition is built with two overhead trackers, its scan chains
+are stitched again in clock-tree order after the tree, scan links are
+hold-repaired to a margin of their own, and both outlines are derived again
+from the new synthesis. One `make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit 0c1cf73 built both levels from synthesis, each with
+its timing ECO (run r25). The installed `signoff` command gives `SIGNOFF
+PASS` with the release bars on both levels (29 checks passed in the
+partition, 30 in the top). The layout check of both levels, the scan shift
+through all 38 chains and the four-state simulation pass. Two of the
+project's own checks fail, so the release is not closed: flat timing misses
+`rx_clk` setup by 3.76 ps on 8 member-input paths, and the clock table,
+while every limit of the specification is met, finds 5 regions outside the
+trunk plan's windows. Both stand in `signoff/pending`. The figures below
+come from run r25, and only documents, run records and the open items of
+`signoff/pending` were committed after 0c1cf73. The measured areas are
+given in the next table, beside release 1.0.1 (run r21).
 
 | Level | Cell area | Die area | Final utilization |
 |---|---|---|---|
-| `fxt_member` | 5,416.1 um2, with 9 register files of 2,106.7 um2 | 13,809 um2 (178.200 x 77.490 um) | 56.7% |
-| `gimli_fxt` | 4,660.8 um2 without the partitions | 87,736 um2 (250.344 x 350.460 um) | 70.1% with partitions and RAMs |
+| `fxt_member` | 4,990.3 um2 (r21: 5,416.1), with 9 register files of 2,106.7 um2 | 13,617 um2, 176.958 x 76.950 um (r21: 13,809) | 54.3% (r21: 56.7%) |
+| `gimli_fxt` | 4,340.6 um2 without the partitions (r21: 4,660.8) | 86,668 um2, 248.832 x 348.300 um (r21: 87,736) | 69.7% with partitions and RAMs (r21: 70.1%) |
+
+The hold buffers on scan links fell from 4,321 to 38 in the partition and
+from 3,688 to 46 in the top, and all hold buffers from 6,982 to 3,526 and
+from 3,947 to 824 (records r20 and r25).
 
 ## Targets and results
 
 The next table sets the specification's targets against the measured
-figures, all from run r21. Bench figures are from the sign-off bench check.
+figures of run r25. Bench figures are from the sign-off bench check.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Line throughput | at least 12.5 Gblocks/s | 12.698 Gblocks/s |
 | Pull-to-data latency | at most 11 cycles | 8 cycles |
-| Setup, partition (sign-off) | met at SS and FF, both modes | +16.6 ps at SS |
-| Hold, partition (sign-off) | met at SS and FF, both modes | +1.5 ps at FF |
-| Setup, top (sign-off) | met | +9.8 ps at SS |
-| Hold, top (sign-off) | met | +3.3 ps at FF |
-| Setup, flat hierarchy | met | `core_clk` +6.7 ps, `rx_clk` +12.2 ps at SS |
-| Hold, flat hierarchy | met at FF | +4.6 ps |
-| Data slew | at most 320 ps | 286.2 ps partition, 303.4 ps top |
-| `core_clk` insertion, every flop and macro | at most 600 ps | 510.3 ps at SS, 322.1 ps at FF |
-| `core_clk` skew, top and partitions | at most 100 ps | 49.6 ps at SS, 54.3 ps at FF |
-| Regional gate clock pins | within 30 ps | 3.1 ps at SS, 2.6 ps at FF |
-| Gate enables | met at SS and FF, no exception | setup +334.6 ps at SS, hold +178.4 ps at FF worst |
-| `rx_clk` insertion and skew | 350 ps, 80 ps | 300.0 ps, 46.6 ps at SS |
-| Clock slew | at most 60 ps at TT | 35.6 ps partition, 44.7 ps top |
-| Static IR drop | 1% partition, 2% top, 3% per rail in all | 0.82% / 0.79% partition, 0.75% / 0.60% top (VSS / VDD), sums 1.57% / 1.39% |
+| Setup, partition (sign-off) | met at SS and FF, both modes | +0.05 ps at SS |
+| Hold, partition (sign-off) | met at SS and FF, both modes | +1.3 ps at FF |
+| Setup, top (sign-off) | met | +0.1 ps at SS |
+| Hold, top (sign-off) | met | +6.1 ps at FF |
+| Setup, flat hierarchy | met | `core_clk` +0.1 ps, `rx_clk` **-3.76 ps** at SS (8 endpoints, open) |
+| Hold, flat hierarchy | met at FF | +4.3 ps |
+| Data slew | at most 320 ps | 306.2 ps partition, 304.7 ps top |
+| `core_clk` insertion, every flop and macro | at most 600 ps | 507.3 ps at SS, 310.2 ps at FF |
+| `core_clk` skew, top and partitions | at most 100 ps | 70.6 ps at SS, 59.3 ps at FF |
+| Regional gate clock pins | within 30 ps | 2.1 ps at SS, 2.0 ps at FF |
+| Gate enables | met at SS and FF, no exception | setup +453.4 ps at SS, hold +164.5 ps at FF worst |
+| `rx_clk` insertion and skew | 350 ps, 80 ps | 302.0 ps, 50.7 ps at SS |
+| Clock slew | at most 60 ps at TT | 31.3 ps partition, 39.6 ps top |
+| Static IR drop | 1% partition, 2% top, 3% per rail in all | 0.55% / 0.62% partition, 1.42% / 1.42% top (VSS / VDD), sums 1.97% / 2.04% |
 | DRC, LVS | clean | both levels clean |
-| Partition utilization | 54% | 54.0% projected, 56.7% final |
-| Channels | at most 12 um | 9.87 to 10.06 um |
-| SLVT share | at most 32% of instances | 4.6% partition, 3.2% top |
+| Partition utilization | 54% | 54.1% projected, 54.3% final |
+| Channels | at most 12 um | 9.83 to 10.03 um |
+| SLVT share | at most 32% of instances | 5.6% partition, 3.3% top |
 | Scan chains | at most 1,000 flops, one domain | 8 a partition, 6 in the top, all 38 shift on the routed netlists |
-| Coverage | at least 90% of lines and branches | 99.1% / 98.7% partition, 99.2% / 98.5% top |
-| Mutants | 26 of 30, 14 of 20 in control logic | 100% / 100% partition, 90% / 100% top |
+| Coverage | at least 90% of lines and branches | 99.1% / 98.8% partition, 99.2% / 98.6% top |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 / 18 partition, 28 / 19 top |
 
-The overhead trackers are built with `TRACKERS` = 4, one for each lane pair.
-Synthesis gives 27,036, 27,354 and 27,712 partition cells at 2, 3 and 4
-trackers (r12), so 2 would be nearest the planned 25,000 cells. The value was
-fixed at RTL freeze, before these counts were taken.
+The overhead trackers are built with `TRACKERS` = 2, the value nearest the
+planned 25,000 partition cells: synthesis gives 27,047 cells at 2 against
+27,712 at 4 (records r12 and r23). Each tracker serves two lane pairs, the
+data delay stays at the pairs' two-cycle decision latency, and an assertion
+checks in every simulation that the block the CRC takes as a marker is one.
 
 ## Open items
 
-Nothing is pending. The weaknesses below are listed in the release notes too.
+Six rows stand in `signoff/pending`, each with its figure and cause.
 
-- The top's own sign-off reads the partitions by their abstracts and so
-  counts the latest member input from the partition pin, about 260 ps
-  earlier than the registers' mean. Flat timing holds those inputs (+12.2 ps
-  at SS, records r18 and r21).
-- Hold margins are thin (+1.5 ps in the partition, +3.3 ps in the top). The
-  partition's ECO still times its port budgets against the SDC written at
-  its tree step.
+- Flat timing: `rx_clk` setup -3.76 ps at SS on 8 paths from `rx_data`
+  into a partition's input register. The partition's ECO now times these
+  inputs as sign-off does and stops at 0 ps (+0.05 ps in its sign-off), and
+  the top's port wiring adds about 4 ps. A setup margin on the member
+  inputs in the partition's ECO is the fix that follows; it was not made.
+- Clock table: every limit of the specification is met, but 5 regions lie
+  outside the trunk plan's windows, which were taken from the development
+  build. That partition's latency was 236 ps, against 184 ps in the release
+  build, so the regional gates now stand at 251 ps against a window of 130
+  to 220 ps. Windows derived from the measured latency would follow it.
+- Four mutant survivors in the lane-pair logic under a shared tracker,
+  which the mutant draw of release 1.0 did not reach. The testbench is
+  locked in this release, so they get no new test (record r23). The mutant
+  checks meet their bars.
+
+The weaknesses below are listed in the release notes too.
+
+- Setup margins are thin: +0.05 ps in the partition's sign-off and +0.1 ps
+  in the top's, against +16.6 and +9.8 ps in release 1.0.1.
+- The top's static drop rose from 0.75% to 1.42% (VSS), with its worst
+  point at a partition's centre, where the analysis draws the partition's
+  current. The cause was not traced. The summed drop on VDD is 2.04% of 3%.
+- `runs/signoff.csv` holds the development build's figures (record r24);
+  the release run's record check found its own within 2% of them.
+- About 1% of scan links may lose more hold slack from global routing to
+  routing than their margin. The routed ECO holds them to 2.1 ps, and
+  sign-off's shift hold at SS and FF passes on both levels.
 - Sign-off adds the specification's macro power to each macro's own
-  Liberty power, so its drop analysis draws 6.15 mW for each register file
-  where the specification takes 1.2 mW. Power by group, with the macros
-  counted both ways, is in the integration notes, section 3.
-- Of the hold buffers on scan links, 741 in the partition and 918 in the top
-  serve links whose capture clock comes 13 to 47 ps after the launch clock,
-  so sign-off itself needs them (record r20).
-- The top's ECO session reads its worst setup slack at -358.8 ps, on a
-  scan input into a partition's `rx_clk` chain that the flow SDC bounds as
-  a crossing; sign-off times it in `shift` alone, where it passes. The
-  ECO's summary line therefore shows no real setup miss of the top
-  (record r21).
-- No assertion ties the overhead trackers' CRC payload tap to the data
-  delay.
-- The top's M7 straps place one pair on the partitions' centre line, where
-  the drop analysis draws each partition's current.
-- The top's mutant survivors are explained in record r04. The partition has
-  none since record r11.
+  Liberty power, so its drop analysis draws 6.14 mW for each register file
+  where the specification takes 1.2 mW (integration notes, section 3).
+- No bench run places a commit or a reset in the cycle in which a shared
+  tracker holds a block (design review, finding B6).
 
 ## Hand-off views
 
@@ -174,4 +181,4 @@ other count rebuilds every stage.
 | `doc/` | Specification, interface, integration notes, design review and release notes |
 | `runs/` | Run records and layout pictures |
 | `scripts/` | The layout check against the floorplan and scan targets, flat timing, the clock table, the clock entry measurement, the hold-buffer classes, the scan-link hold comparison, power by group, the worst-path excerpts, the check of sign-off's inputs and the hand-off manifest |
-| `tests/` | Cases written by the reference model, the model's tests, the scan shift and four-state simulations, and the bench at `TRACKERS` = 2 (`tests/trackers/run.sh`) |
+| `tests/` | Cases written by the reference model, the model's tests, the scan shift and four-state simulations, and the bench on tracker variants in a scratch copy (`tests/trackers/run.sh`: four trackers, or a fault that must fail) |
