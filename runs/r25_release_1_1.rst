@@ -132,6 +132,15 @@ drop doubled: its worst point is the centre of ``u_member3`` (93.501,
 302.6 um), where the analysis draws the partition's current, and this was
 not analysed further.
 
+Hand-off
+========
+
+``make handoff`` wrote the 22 views of both levels and ``MANIFEST.tsv`` at
+commit 0c1cf73, from the final databases ``fxt_member/base/6_final.odb``
+(SHA-256 6790b885…) and ``gimli_fxt/eco/6_final.odb`` (SHA-256 7a4c571c…).
+CI (``.ci/run`` in a fresh clone, empty HOME) passed at 0c1cf73 in 9 min 3 s
+and at the first commit of these records in 10 min 10 s.
+
 Not checked
 ===========
 
