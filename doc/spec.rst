@@ -391,29 +391,33 @@ it for each region at both corners.
 5.2  Planned latencies
 ----------------------
 
-The planned windows are given in the next table, as earliest and latest
-arrival from the ``core_clk`` or ``rx_clk`` pin. The partition's own mean
-``core_clk`` latency, measured on its routed database (run "Both levels
-rebuilt on consistent budgets"), is 230 ps at SS and 145 ps at FF from its
-pin, with a 45 ps edge (199 ps and 122 ps in run "Partition rebuilt with
-aligned clock groups"). The latest group sets the target of the alignment. In the
-tree step of run "Top tree on the revised plan, legalization failed" that was
-a clock gate of the top whose 144 registers are spread over 272 um of the
-strip, at about 500 ps at SS, while the partitions came to about 415 ps. The
-partitions are therefore delayed ahead of their regional gates, whose pins
-move to about 245 ps. At FF the cells take about 0.55 to 0.65 of their SS
-delay. After the routed table of run "Top on the revised clock plan" the
-register windows were moved 20 ps earlier, 100 ps wide as the skew limit,
-and the four regional gates get equal delay chains.
+The latest group sets the target of the alignment. In every build so far that
+was a clock gate of the top whose 144 registers are spread along the strip,
+at 480 to 519 ps at SS in the tree step, depending on the placement. The
+partitions are delayed ahead of their regional gates, so that each
+partition's registers meet the top's. Only the top's registers therefore
+have a window counted from the port. A partition's registers are planned
+against the top's mean arrival as routed, and the regional gates against
+the point where a partition's tree must start, which is the top's mean less
+the partition's own latency. The flow measures that latency on the routed
+partition, with a 45 ps edge at its pin, before the top's tree is built
+(184 ps at SS and 114 ps at FF in run r25, 236 ps and 147 ps in run r24). A
+regional gate and its pin wire add about 47 ps at SS and 19 ps at FF. At FF
+the cells take about 0.55 to 0.65 of their SS delay.
 
-==============================  =====================  ============  ============  ========
-Region                          Sinks                  SS            FF            Limit
-==============================  =====================  ============  ============  ========
-Regional gate pins              4 gates                200-290 ps    125-185 ps
-Partition core registers        650 flops, 9 macros    440-540 ps    245-345 ps    600 ps
-Top core registers              5,560 flops, 2 macros  440-540 ps    245-345 ps    600 ps
-Partition recovered clock       6,400 flops, 9 macros  230-320 ps    135-200 ps    350 ps
-==============================  =====================  ============  ============  ========
+The windows are given in the next table, as earliest and latest arrival
+from the reference (sink counts of run r25). The top's window is 100 ps wide as the skew limit, and
+a partition may stand 50 ps either side of the top's mean, half that limit.
+
+==============================  =====================  ==============  ==============  ============  ========
+Region                          Sinks                  Reference       SS              FF            Limit
+==============================  =====================  ==============  ==============  ============  ========
+Top core registers              5,561 flops, 2 macros  port            405-505 ps      220-320 ps    600 ps
+Partition core registers        641 flops, 9 macros    top's mean      -50 to +50 ps   -50 to +50    600 ps
+Regional gate pins              4 gates                top's mean      -115 to +20 ps  -90 to +45
+                                                       less latency
+Partition recovered clock       6,522 flops, 9 macros  port            230-350 ps      135-230 ps    350 ps
+==============================  =====================  ==============  ==============  ============  ========
 
 The top's groups are aligned at SS to the latest group, using the partition
 latency measured at SS. Buffer chains, the partition's tree and the top's
@@ -438,11 +442,13 @@ The member inputs' maximum input delay of 500 ps counts from the mean
 arrival of ``rx_clk`` at the partition's registers, and their minimum of 0
 from the ``rx_clk`` edge at the block's pin, which comes about 260 ps earlier
 at SS. The partition therefore delays its inputs for hold itself, and the
-delay cells and the input path must fit in 1280 - 540 - 40 = 700 ps after
-the mean arrival, where 540 ps includes the top's port buffer and wire. The
-partition's constraints give the latest input as a delay from the pin, 540 ps
-plus the mean arrival, because OpenSTA keeps one reference for both bounds of
-a port.
+delay cells and the input path must fit in 1280 - 555 - 40 = 685 ps after
+the mean arrival. The 555 ps hold the top's port buffer and wire (about
+30 ps) and the offset of the top's reference register, the one nearest its
+mean arrival, which flat timing found up to 23 ps after the partition's own
+mean (run r25). The partition's constraints give the latest input as a delay
+from the pin, 555 ps plus the mean arrival, because OpenSTA keeps one
+reference for both bounds of a port.
 
 5.4  Skew budgets
 -----------------

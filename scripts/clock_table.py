@@ -44,7 +44,7 @@ def read_plan(path):
         "tap":     rf"tap\s+(\S+)\s+(\S+)\s+({site})\s+({site})\s+(\S+)",
         "gate":    rf"gate\s+(\S+)\s+(\S+)\s+({site})\s+({site})\s+(\S+)",
         "block":   rf"block\s+(\S+)\s+(core_clk|rx_clk[0-3])\s+({decimal})\s+({decimal})",
-        "window":  rf"window\s+(\S+)\s+(core_clk|rx_clk[0-3])\s+(gates|top|u_member[0-3])"
+        "window":  rf"window\s+(\S+)\s+(core_clk|rx_clk[0-3])\s+(gates|top|u_member[0-3])\s+(port|top|entry)"
                    rf"\s+({decimal})\s+({decimal})\s+({decimal})\s+({decimal})\s+({decimal})",
     }
     gates = []
@@ -60,8 +60,8 @@ def read_plan(path):
         if keyword == "gate":
             gates.append(match.group(1))
         elif keyword == "window":
-            region, clock, scope, ss_early, ss_late, ff_early, ff_late, limit = match.groups()
-            regions.append({"region": region, "clock": clock, "scope": scope,
+            region, clock, scope, reference, ss_early, ss_late, ff_early, ff_late, limit = match.groups()
+            regions.append({"region": region, "clock": clock, "scope": scope, "reference": reference,
                             "planned": {"SS": (float(ss_early), float(ss_late)),
                                         "FF": (float(ff_early), float(ff_late))},
                             "limit": float(limit)})
@@ -76,7 +76,28 @@ def read_plan(path):
                              f"beyond the specification's {ceiling} ps")
         if entry["scope"] == "gates" and entry["clock"] != "core_clk":
             raise InputError(f"{path}: region {entry['region']} puts the gates on {entry['clock']}")
+        if entry["reference"] != "port" and entry["clock"] != "core_clk":
+            raise InputError(f"{path}: region {entry['region']} counts {entry['clock']} from the top's core_clk")
+        if entry["reference"] != "port" and entry["scope"] == "top":
+            raise InputError(f"{path}: region {entry['region']} counts the top from itself")
+    if not any(entry["scope"] == "top" and entry["clock"] == "core_clk" for entry in regions):
+        raise InputError(f"{path}: no window for the top's core_clk registers")
     return gates, regions
+
+
+# =============================================================================
+# Partition latency
+# =============================================================================
+
+def read_latency(path):
+    if not path.is_file():
+        raise InputError(f"missing partition latency {path}")
+    text = path.read_text().strip()
+    decimal = r"-?\d+(?:\.\d+)?"
+    match = re.fullmatch(rf"block\s+fxt_member\s+core_clk\s+({decimal})\s+({decimal})", text)
+    if not match:
+        raise InputError(f"{path}: cannot parse: {text}")
+    return {"SS": float(match.group(1)), "FF": float(match.group(2))}
 
 
 # =============================================================================
@@ -153,10 +174,29 @@ def spread(values):
     return max(values) - min(values)
 
 
-def build(plan_path, work):
+def region_values(entry, gates, sinks, gate_names):
+    if entry["scope"] == "gates":
+        values = [gates[name]["arrival"] for name in gate_names if name.startswith("u_member_gate")]
+    else:
+        values = [arrival for clock, pin, arrival in sinks
+                  if clock == entry["clock"] and scope_of(pin) == entry["scope"]]
+    if not values:
+        raise InputError(f"no sinks of {entry['clock']} in {entry['scope']} at this corner")
+    return values
+
+
+def build(plan_path, latency_path, work):
     gate_names, regions = read_plan(plan_path)
+    latency = read_latency(latency_path)
     measured = {corner: read_arrivals(work / f"arrivals_{corner}.txt", corner, gate_names)
                 for corner in CORNERS}
+
+    # Reference points of the windows
+    top_entry = next(entry for entry in regions if entry["scope"] == "top" and entry["clock"] == "core_clk")
+    references = {}
+    for corner in CORNERS:
+        top_mean = mean(region_values(top_entry, *measured[corner], gate_names))
+        references[corner] = {"port": 0.0, "top": top_mean, "entry": top_mean - latency[corner]}
 
     lines = []
     misses = []
@@ -168,21 +208,22 @@ def build(plan_path, work):
             misses.append(f"{label} at {corner}: {value:.1f} ps against {limit:.0f} ps")
 
     # Regions against the trunk plan
+    lines.append("Window references (ps)")
+    lines.append("")
+    lines.append(f"  {'corner':<6} {'top mean':>9} {'partition latency':>18} {'entry':>9}")
+    for corner in CORNERS:
+        lines.append(f"  {corner:<6} {references[corner]['top']:>9.1f} {latency[corner]:>18.1f} "
+                     f"{references[corner]['entry']:>9.1f}")
+    lines.append("")
     lines.append("Regions (clock arrival in ps, midway between early and late)")
     lines.append("")
     lines.append(f"  {'region':<14} {'clock':<9} {'scope':<10} {'corner':<6} {'sinks':>6} {'min':>7} {'mean':>7} "
                  f"{'max':>7} {'skew':>6} {'window':>13} {'limit':>6}  status")
     for entry in regions:
         for corner in CORNERS:
-            gates, sinks = measured[corner]
-            if entry["scope"] == "gates":
-                values = [gates[name]["arrival"] for name in gate_names if name.startswith("u_member_gate")]
-            else:
-                values = [arrival for clock, pin, arrival in sinks
-                          if clock == entry["clock"] and scope_of(pin) == entry["scope"]]
-            if not values:
-                raise InputError(f"no sinks of {entry['clock']} in {entry['scope']} at {corner}")
-            early, late = entry["planned"][corner]
+            values = region_values(entry, *measured[corner], gate_names)
+            offset = references[corner][entry["reference"]]
+            early, late = (offset + bound for bound in entry["planned"][corner])
             state = "met"
             if max(values) > entry["limit"]:
                 state = "MISSED"
@@ -246,6 +287,9 @@ def main():
     parser.add_argument("top_out", nargs="?", type=Path, help="sign-off out folder of gimli_fxt")
     parser.add_argument("member_out", nargs="?", type=Path, help="sign-off out folder of fxt_member")
     parser.add_argument("--plan", type=Path, default=ROOT / "flow" / "gimli_fxt" / "trunk_plan.txt")
+    parser.add_argument("--latency", type=Path,
+                        default=ROOT / "build" / "flow" / "abstract" / "fxt_member_latency.txt",
+                        help="partition core_clk latency that the top's tree was built to")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "clock_table")
     parser.add_argument("--reuse", action="store_true", help="tabulate the arrivals already in --work")
     arguments = parser.parse_args()
@@ -258,7 +302,7 @@ def main():
             if arguments.top_out is None or arguments.member_out is None:
                 parser.error("give TOP_OUT and MEMBER_OUT, or --reuse")
             run_sessions(arguments.top_out.resolve(), arguments.member_out.resolve(), work)
-        lines, missed = build(arguments.plan, work)
+        lines, missed = build(arguments.plan, arguments.latency.resolve(), work)
     except InputError as error:
         print(f"clock table: {error}", file=sys.stderr)
         return 2

@@ -39,7 +39,7 @@ while {[gets $plan_file line] >= 0} {
       set ::trunk_block_latency [lindex $fields 3]
     }
     window {
-      if {[llength $fields] != 9} {
+      if {[llength $fields] != 10} {
         utl::error FLW 950 "trunk plan line $line_number: $line"
       }
     }
