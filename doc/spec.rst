@@ -442,13 +442,14 @@ The member inputs' maximum input delay of 500 ps counts from the mean
 arrival of ``rx_clk`` at the partition's registers, and their minimum of 0
 from the ``rx_clk`` edge at the block's pin, which comes about 260 ps earlier
 at SS. The partition therefore delays its inputs for hold itself, and the
-delay cells and the input path must fit in 1280 - 555 - 40 = 685 ps after
-the mean arrival. The 555 ps hold the top's port buffer and wire (about
-30 ps) and the offset of the top's reference register, the one nearest its
-mean arrival, which flat timing found up to 23 ps after the partition's own
-mean (run r25). The partition's constraints give the latest input as a delay
-from the pin, 555 ps plus the mean arrival, because OpenSTA keeps one
-reference for both bounds of a port.
+delay cells and the input path must fit in 1280 - 540 - 40 = 700 ps after
+the mean arrival, where 540 ps includes the top's port buffer and wire. The
+partition's constraints give the latest input as a delay from the pin, 540 ps
+plus the mean arrival, because OpenSTA keeps one reference for both bounds of
+a port. The top counts its 500 ps from the register nearest its mean
+arrival, which flat timing found up to 23 ps after the partition's own mean
+(run r25), so the top's port buffer on each member input is SLVT, and its
+buffer and wire take about 24 ps at SS.
 
 5.4  Skew budgets
 -----------------

@@ -235,7 +235,7 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb && \
 	  cp $(FXT_ROOT)/constraints/gimli_fxt/flow.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc && \
 	  cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef && \
-	  $(TOP) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_eco FXT_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FXT_ECO_FRESH_SDC=1 \
+	  $(TOP) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=6_eco FXT_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) FXT_ECO_FRESH_SDC=1 FXT_ECO_MEMBER_INPUT_SLVT=1 \
 	    FXT_ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) \
 	    run RUN_SCRIPT=$(FXT_ROOT)/flow/gimli_fxt/eco.tcl && \
 	  $(TOP) FLOW_VARIANT=eco do-6_report do-gds && \

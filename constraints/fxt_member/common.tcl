@@ -5,11 +5,11 @@
 # Port budgets (ps) are derived from the top's budgets and its wiring.
 #
 # The member inputs (rx_*) reach the west pins from the top's port through one
-# buffer in the 5 um west margin and no register. The partition sees the
-# top's 500 plus about 30 of buffer and wire at SS. The top counts its 500
-# from the register nearest its mean arrival, which flat timing put up to
-# 23 ps after the partition's own mean (run r25), so an input came 548 after
-# the partition's mean there. The partition takes 555.
+# buffer in the 5 um west margin and no register. The partition therefore sees
+# the top's 500 plus about 30 of buffer and wire at SS, rounded up to 540.
+# The top counts its 500 from the register nearest its mean arrival, which
+# stands up to 23 ps after the partition's own mean, so the top's buffers on
+# these inputs are SLVT (flat timing, run r26).
 #
 # Every east-side path runs from a register at the partition's east edge to a
 # register in the top strip, or back, with no register in the channel. The
@@ -102,7 +102,7 @@ set core_outside [at_mean_arrival core_clk]
 # (the flow), the slow one's mean is taken, since it binds setup.
 set rx_mean [mean_clock_arrival rx_clk [lindex [sta::scenes] 0]]
 set member_inputs [get_ports {rx_valid rx_data[*]}]
-set_input_delay -clock rx_clk -max [expr {555 + $rx_mean}] $member_inputs
+set_input_delay -clock rx_clk -max [expr {540 + $rx_mean}] $member_inputs
 set_input_delay -clock rx_clk -min 0 $member_inputs
 
 # Raw resets carry no budget of their own, the bound below holds them

@@ -145,6 +145,25 @@ if {[llength $arrivals]} {
 }
 puts $report "port register leaf buffers swapped to SLVT: $swapped"
 
+# Member-input buffers: the partition counts 40 ps for the top's buffer and
+# wire on each member input, but the top counts its 500 ps from the register
+# nearest its mean arrival, which stands up to 23 ps after the partition's
+# own mean. Flat timing found these inputs 3.8 ps late with LVT buffers (run
+# r25), so each member input's port buffer takes its SLVT flavour.
+if {[info exists ::env(FXT_ECO_MEMBER_INPUT_SLVT)]} {
+  set swapped 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {rx_valid*} [$bterm getName]] && ![string match {rx_data*} [$bterm getName]]} { continue }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        incr swapped [eco_swap $inst SL]
+      }
+    }
+  }
+  puts $report "member-input buffers swapped to SLVT: $swapped"
+}
+
 # Cells of the failing paths, collected before any swap, since a swap
 # leaves the paths found before it unreadable
 proc eco_failing_cells {side {slack_max 0}} {
