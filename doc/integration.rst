@@ -92,7 +92,7 @@ The block's supply pins are its M7 straps. The chip feeds them where its M8
 straps, at a 20 um pitch, cross the block's M7 straps, so the block needs no
 M8 inside its outline. The static IR-drop share of the block is 3% per rail,
 of which the top takes 2% and each partition 1%. The sign-off run of
-release 1.1 (run r25) measures 0.55% (VSS) and 0.62% (VDD) in the partition
+release 1.1 (runs r25 and r26) measures 0.55% (VSS) and 0.62% (VDD) in the partition
 and 1.42% on both rails in the top, so the block's sums are 1.97% on VSS and
 2.04% on VDD against 3%. The specification takes 1.2 mW for each of the 36
 ``fakeregfile_64x64`` and 0.8 mW for each of the two ``fakeram7_256x32`` in
@@ -102,7 +102,7 @@ schedule RAM in the workload), so its drop analysis draws 6.14 mW and
 3.62 mW for each, more than the specification takes.
 
 The workload power of each level is given by group in the next table, from
-sign-off's instance power report of run r25 (``scripts/power_groups.py``).
+sign-off's instance power report of run r26 (``scripts/power_groups.py``).
 Each partition copy counts at the partition's own total. The first column
 counts the macros as sign-off does, the second at the specification's
 figures alone. Both are estimates, because the kit's macro views are
@@ -122,12 +122,12 @@ gimli_fxt     partitions      4         291.23            113.26
 gimli_fxt     macros          2         7.24              1.60
 gimli_fxt     registers       5,561     5.13              5.13
 gimli_fxt     clock network   1,316     6.29              6.29
-gimli_fxt     logic           20,991    6.28              6.28
+gimli_fxt     logic           20,991    6.33              6.33
 gimli_fxt     hold buffers    824       0.04              0.04
-gimli_fxt     total           28,698    316.22            132.61
+gimli_fxt     total           28,698    316.27            132.66
 ============  ==============  ========  ================  ======================
 
-The register files take 178 mW of the block's 316.2 mW by their Liberty
+The register files take 178 mW of the block's 316.3 mW by their Liberty
 views alone, so the block's power rests mostly on a macro model. Cells are
 counted without fillers, tap cells and decaps. The clock network holds the
 clock gates and the buffers of the trunk and trees, and logic holds every

@@ -8,10 +8,9 @@ release 1.0.1 and keeps every target of 1.0: the partition is built with two
 overhead trackers, its scan chains are stitched again in clock-tree order
 after the tree, scan links are hold-repaired to a margin of their own, and
 both outlines are derived again from the new synthesis. It was built by one
-``make signoff`` from a clean checkout, and both levels pass sign-off with the
-release bars. Two of the project's own checks fail in that run (flat timing
-and the clock table's planned windows), so the release is not closed.
-Every figure here comes from run r25 ("Release 1.1 from a clean checkout")
+``make signoff`` from a clean checkout, both levels pass sign-off with the
+release bars, and every check of the project's own passes. Every figure
+here comes from run r26 ("Release 1.1 built again with its two fixes")
 unless another run is named.
 
 
@@ -27,18 +26,21 @@ Release  Commit      Built by                     Content
 1.0      f6c0e09     make targets, one by one     Both levels signed off (run r18)
 1.0.1    79d537a     one clean ``make signoff``   Same design, stable stages, shared-tracker case,
                                                   hold-buffer baseline, records (run r21)
-1.1      0c1cf73     one clean ``make signoff``   Two trackers, scan chains in tree order, scan-link
-                                                  hold margins, smaller outlines (run r25)
+1.1      f6575d1     one clean ``make signoff``   Two trackers, scan chains in tree order, scan-link
+                                                  hold margins, smaller outlines, SLVT member-input
+                                                  buffers, clock windows by reference (run r26)
 =======  ==========  ===========================  ==================================================
 
-Release 1.1's notes, run records and README figures were committed after
-0c1cf73 and change only ``doc/``, ``runs/`` and the README, so the design,
-flow, scripts and testbench of any later commit of 1.1 are those that run
-r25 built. Release 1.0.1 stays buildable from its own commit.
+Release 1.1's notes, run records, pictures and README figures were
+committed after f6575d1 and change only ``doc/``, ``runs/``, the README and
+the open items of ``signoff/pending``, so the design, flow, scripts and
+testbench of any later commit of 1.1 are those that run r26 built. Run r25
+built an earlier commit of 1.1 (0c1cf73), on which flat timing and the clock
+table failed. Release 1.0.1 stays buildable from its own commit.
 
 The release holds the items in the next table. The hand-off views are built
 by ``make handoff`` from the final databases and are not committed. Those of
-release 1.1 were written from run r25's databases at commit 0c1cf73.
+release 1.1 were written from run r26's databases at commit f6575d1.
 
 =====================  ==================================================================
 Item                   Content
@@ -92,6 +94,16 @@ constraints are unchanged. The changes are these:
 - The partition's ``core_clk`` latency is measured on the routed partition
   by make, before the top's tree, and the top's alignment takes it. The
   trunk plan's windows were derived again for the shorter strip.
+- The top's ECO swaps the port buffer of each member input to SLVT, because
+  the top counts the inputs' 500 ps from a register that stands up to 23 ps
+  after the partition's own mean arrival, which the partition's 40 ps for
+  the top's buffer and wire did not cover (records r25 and r26).
+- The trunk plan gives absolute windows only to the top's ``core_clk``
+  registers and to ``rx_clk``. The partitions' ``core_clk`` registers are
+  planned within 50 ps of the top's routed mean, and the regional gates
+  against that mean less the partition latency that the flow measured, so
+  the clock table follows a partition whose latency changes (section 5 of
+  the specification).
 - ``flow/stamps.py`` records a stage only up to the one that make built, so
   a later stage whose own inputs change is built again.
 - The design review holds findings B1 to B16 of a review of the revised
@@ -106,7 +118,7 @@ from ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of the
 release commit, are given in the next table.
 
 ==============  ==================================================================
-Level           Verdict with the release bars, run r25
+Level           Verdict with the release bars, run r26
 ==============  ==================================================================
 ``fxt_member``  ``SIGNOFF PASS``, 29 checks passed; not applicable: frozen, antenna,
                 rebuilt, levels, faults
@@ -115,15 +127,13 @@ Level           Verdict with the release bars, run r25
 ==============  ==================================================================
 
 On the same databases the layout check of both levels, the scan shift
-through all 38 chains and the four-state simulation pass. Flat timing fails
-on 8 member-input paths (``rx_clk`` setup -3.76 ps at SS), and the clock
-table, with every limit of the specification met, finds 5 regions outside
-the trunk plan's windows (section 5). ``make signoff`` ran each flow stage
-of each level once, ended by finding every build file that sign-off read
-unchanged, and took 2 h 44 min on eight threads, with exit status 2 for the
-two failed checks. The final databases are ``fxt_member/base/6_final.odb``
-(SHA-256 6790b885…) and ``gimli_fxt/eco/6_final.odb`` (7a4c571c…). Record
-r25 gives the run, and ``runs/r25_worst_paths.txt`` its six worst paths.
+through all 38 chains, the four-state simulation, flat timing and the clock
+table pass. ``make signoff`` ran each flow stage of each level once, ended
+by finding every build file that sign-off read unchanged, and took 2 h 43
+min on eight threads, with exit status 0. The final databases are
+``fxt_member/base/6_final.odb`` (SHA-256 eaba24f5…) and
+``gimli_fxt/eco/6_final.odb`` (66419880…). Record r26 gives the run, and
+``runs/r26_worst_paths.txt`` its six worst paths.
 
 
 4  Main figures
@@ -135,7 +145,7 @@ on the kit's typical-only views, and the power on the macros' Liberty, so
 those figures are estimates.
 
 ========================================  ===========================  ===========================  ===========
-Figure                                    1.1 (r25)                    1.0.1 (r21)                  Limit
+Figure                                    1.1 (r26)                    1.0.1 (r21)                  Limit
 ========================================  ===========================  ===========================  ===========
 Synthesized cells, partition              27,038                       27,703                       none
 Cell area, partition / top                4,990.3 / 4,340.6 um2        5,416.1 / 4,660.8 um2        none
@@ -144,14 +154,16 @@ Die, block                                86,668 um2                   87,736 um
 Utilization, partition, final             54.3%                        56.7%                        none
 Hold buffers on scan links, part. / top   38 / 46                      4,321 / 3,688                2,160 / 1,844
 Hold buffers, partition / top             3,526 / 824                  6,982 / 3,947                none
-Setup, partition / top / flat             +0.05 / +0.1 / -3.76 ps      +16.6 / +9.8 / +6.7 ps (SS)  met
+Setup, partition / top / flat             +0.05 / +0.1 / +0.11 ps      +16.6 / +9.8 / +6.7 ps (SS)  met
+Setup, flat, member inputs (SS)           +1.27 ps                     not recorded                 met
 Hold, partition / top / flat              +1.3 / +6.1 / +4.3 ps (FF)   +1.5 / +3.3 / +4.6 ps (FF)   met
 ``core_clk`` insertion, skew (SS)         507.3 ps, 70.6 ps            510.3 ps, 49.6 ps            600, 100 ps
 ``rx_clk`` insertion, skew (SS)           302.0 ps, 50.7 ps            300.0 ps, 46.6 ps            350, 80 ps
 Regional gate clock pins (SS / FF)        2.1 / 2.0 ps                 3.1 / 2.6 ps                 30 ps
-Static IR drop, partition / top (VSS)     0.55% / 1.42%                0.82% / 0.75%                1% / 2%
+Static IR drop, partition / top (VSS)     0.55% / 1.42%                0.82% / 1.43%                1% / 2%
+SLVT share, partition / top               5.6% / 10.7%                 not recorded                 32%
 Line throughput, pull latency             12.698 Gblocks/s, 8 cycles   12.698 Gblocks/s, 8 cycles   12.5, 11
-Workload power, block                     316.2 mW (132.6 mW with the  318.3 mW (134.4 mW)          none
+Workload power, block                     316.3 mW (132.7 mW with the  318.3 mW (134.4 mW)          none
                                           specification's macros)
 ========================================  ===========================  ===========================  ===========
 
@@ -168,7 +180,7 @@ counts.
 Level           Macros           Registers   Clock  Logic  Hold buffers  Total
 ==============  ===============  ==========  =====  =====  ============  ===============
 ``fxt_member``  55.29 / 10.80    8.66        5.09   3.40   0.36          72.81 / 28.32
-``gimli_fxt``   7.24 / 1.60      5.13        6.29   6.28   0.04          316.22 / 132.61
+``gimli_fxt``   7.24 / 1.60      5.13        6.29   6.33   0.04          316.27 / 132.66
 ==============  ===============  ==========  =====  =====  ============  ===============
 
 The top's total holds its four partitions at 291.23 mW (113.26 mW with the
@@ -178,37 +190,41 @@ specification's macros).
 5  Open items and weaknesses
 ============================
 
-Six rows stand in ``signoff/pending``, each with its figure and cause, after
-one attempt each:
+Four rows stand in ``signoff/pending``, each with its cause. They are
+mutant survivors in the lane-pair logic under a shared tracker (draws 23, 98
+and 101 in the partition, 106 in the top). The mutant checks meet their
+bars, and the testbench is locked in this release, so they get no new test
+(record r23).
 
-- ``flat_timing``: ``rx_clk`` setup -3.76 ps at SS on 8 paths from
-  ``rx_data`` into a partition's input register. The partition's ECO now
-  times these inputs as sign-off does and stops at 0 ps (+0.05 ps in its
-  sign-off), and the top's port wiring adds about 4 ps. A setup margin for
-  the member inputs in the partition's ECO is the fix that follows.
-- ``clock_table``: every limit of the specification is met, but 5 regions
-  lie outside the trunk plan's windows, which were taken from the
-  development build (partition latency 236 ps against 184 ps here). The
-  regional gates stand at 251 ps against 130 to 220 ps at SS. Windows
-  derived from the measured latency are the fix that follows.
-- Four mutant survivors in the lane-pair logic under a shared tracker
-  (draws 23, 98 and 101 in the partition, 106 in the top). The mutant
-  checks meet their bars, and the testbench is locked in this release, so
-  they get no new test (record r23).
+Run r25 failed two own checks, both of which pass in run r26 after these
+fixes:
+
+- Flat timing missed ``rx_clk`` setup by 3.76 ps at SS on 8 member inputs.
+  The top counts their 500 ps from the register nearest its mean arrival,
+  which stands up to 23 ps after the partition's own mean, so the top's
+  buffer and wire overran the 40 ps that the partition leaves them. The
+  top's port buffers on the member inputs are now SLVT (+1.27 ps). A
+  partition budget of 555 ps was tried first and stopped at global route,
+  where it left member-input hold at -16.2 ps (record r26).
+- The clock table found 5 regions outside windows that were taken from the
+  development build, whose partition latency was 236 ps against 184 ps.
+  The windows of the partitions and gates now count from the top's routed
+  mean and the measured latency.
 
 The following were found by the runs or by reasoning and are left as they
 are.
 
-- Setup margins are thin: +0.05 ps in the partition's sign-off and +0.1 ps
-  in the top's, against +16.6 and +9.8 ps in 1.0.1.
-- The top's static drop rose from 0.75% to 1.42% (VSS), with its worst
-  point at the centre of ``u_member3``, where the analysis draws the
-  partition's current. The cause was not traced. The summed drop is 1.97%
-  (VSS) and 2.04% (VDD) of 3%.
-- ``runs/signoff.csv`` holds the development build's figures (record r24).
-  The release run's record check found its own within 2% of them, and it
-  was not recorded again, since sign-off refuses ``--record`` with
-  ``--release``.
+- Setup margins are thin: +0.05 ps in the partition's sign-off, +0.1 ps in
+  the top's and +1.27 ps on the member inputs in flat timing, against
+  +16.6, +9.8 and +6.7 ps in 1.0.1.
+- The top's static drop is 1.42% (VSS and VDD), with its worst point at the
+  centre of ``u_member3``, where the analysis draws the partition's current.
+  The summed drop is 1.97% (VSS) and 2.04% (VDD) of 3%. The notes of run
+  r25 gave release 1.0.1's top drop as 0.75%, a figure of run r18; r21's
+  own sign-off report reads 1.43%.
+- The partition's flow ends its global-route hold repair 10.6 ps short on
+  member inputs, because that repair keeps a 25 ps setup margin. Routing
+  and the ECO bring them to +1.3 ps at sign-off.
 - About 1% of scan links may lose more hold slack from global routing to
   routing than their margin (record r22). The routed ECO holds them to
   2.1 ps, and sign-off's shift hold at SS and FF passes on both levels.

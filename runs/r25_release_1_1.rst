@@ -119,8 +119,8 @@ Hold, partition / top / flat (FF, ps)       +1.5 / +3.3 / +4.6   +1.3 / +6.1 / +
 ``rx_clk`` insertion / skew (SS, ps)        300.0 / 46.6         302.0 / 50.7
 Regional gate pins (SS / FF, ps)            3.1 / 2.6            2.1 / 2.0
 IR drop, partition VSS / VDD                0.82% / 0.79%        0.55% / 0.62%
-IR drop, top VSS / VDD                      0.75% / 0.60%        1.42% / 1.42%
-IR drop, summed VSS / VDD                   1.57% / 1.39%        1.97% / 2.04%
+IR drop, top VSS / VDD                      1.43% / 1.43%        1.42% / 1.42%
+IR drop, summed VSS / VDD                   2.25% / 2.22%        1.97% / 2.04%
 Power, partition / block (mW)               73.20 / 318.34       72.81 / 316.22
 Power with the specification's macros       28.64 / 134.43       28.32 / 132.61
 Hold buffers, partition / top               6,982 / 3,947        3,526 / 824
@@ -128,9 +128,10 @@ Line throughput, pull latency               12.698, 8 cycles     12.698, 8 cycle
 ==========================================  ===================  ===================
 
 The synthesized-cell figures are sign-off's (``synth_cells``). The top's
-drop doubled: its worst point is the centre of ``u_member3`` (93.501,
-302.6 um), where the analysis draws the partition's current, and this was
-not analysed further.
+worst drop point is the centre of ``u_member3`` (93.501, 302.6 um), where
+the analysis draws the partition's current. This table first gave r21's top
+drop as 0.75% / 0.60%, figures of run r18; r21's own sign-off report
+(``ir_drop_pct``, both nets) reads 1.43%, so the top's drop did not rise.
 
 Hand-off
 ========
@@ -146,5 +147,4 @@ Not checked
 
 ``runs/signoff.csv`` was not recorded again from this run, because
 sign-off refuses ``--record`` with ``--release`` and no time was left for a
-second run; it holds the development build's figures. The top's drop was
-not traced to its cause.
+second run; it holds the development build's figures.

@@ -24,6 +24,8 @@ r24  fxt_member  sign-off   +4.0 SS                0         +2.6 FF    0       
 r24  gimli_fxt   sign-off   +0.5 SS                0         +6.2 FF    0         0    4,286 + 55,170
 r25  fxt_member  sign-off   +0.05 SS               0         +1.3 FF    0         0    4,990 + 2,107
 r25  gimli_fxt   sign-off   +0.1 SS                0         +6.1 FF    0         0    4,341 + 55,170
+r26  fxt_member  sign-off   +0.05 SS               0         +1.3 FF    0         0    4,990 + 2,107
+r26  gimli_fxt   sign-off   +0.1 SS                0         +6.1 FF    0         0    4,341 + 55,170
 ===  ==========  =========  =====================  ========  =========  ========  ===  ==========================
 
 The testbench and sign-off runs that decided something are recorded too:
@@ -52,8 +54,15 @@ Record r12 compares the cell counts of the partition synthesized with
 
 The r24 rows give release 1.1's development build, built stage by stage,
 whose top sign-off failed checks that were then fixed (record r24). The r25
-rows give release 1.1, built by one ``make signoff`` from a clean checkout:
+rows give release 1.1's first build by one ``make signoff`` from a clean
+checkout (commit 0c1cf73):
 both levels pass sign-off, while flat timing misses ``rx_clk`` setup by
 3.76 ps and the clock table finds regions outside the trunk plan's windows.
+The r26 rows give release 1.1 built again from a clean checkout with the
+top's member-input buffers in SLVT and the clock windows counted from the
+top's mean and the measured latency: both levels pass sign-off, and flat
+timing and the clock table pass (record r26). A first start of r26, with a
+555 ps member-input budget in the partition, was stopped in the partition's
+detailed routing and has no row.
 Records r22 (scan-link slack from the tree step to routing) and r23 (trackers
 at two, testbench runs only) built no layout, so neither has a row.

@@ -13,7 +13,7 @@ elastic buffer.
 ![Routed top level, coloured by unit](runs/gimli_fxt_routed.png)
 
 The picture shows the routed top level of release 1.1 after its ECO (run
-r25), with the four partitions as blocks on the west, the two schedule RAMs
+r26), with the four partitions as blocks on the west, the two schedule RAMs
 at mid-east, the `core_clk` trunk buffers and clock gates as markers and the
 top's own cells coloured by unit, as named in the key below it. Routing is
 not drawn.
@@ -25,17 +25,14 @@ This is release 1.1 (`doc/release.rst`), which recovers area from release
 are stitched again in clock-tree order after the tree, scan links are
 hold-repaired to a margin of their own, and both outlines are derived again
 from the new synthesis. One `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit 0c1cf73 built both levels from synthesis, each with
-its timing ECO (run r25). The installed `signoff` command gives `SIGNOFF
-PASS` with the release bars on both levels (29 checks passed in the
-partition, 30 in the top). The layout check of both levels, the scan shift
-through all 38 chains and the four-state simulation pass. Two of the
-project's own checks fail, so the release is not closed: flat timing misses
-`rx_clk` setup by 3.76 ps on 8 member-input paths, and the clock table,
-while every limit of the specification is met, finds 5 regions outside the
-trunk plan's windows. Both stand in `signoff/pending`. The figures below
-come from run r25, and only documents, run records and the open items of
-`signoff/pending` were committed after 0c1cf73. The measured areas are
+clean checkout of commit f6575d1 built both levels from synthesis, each with
+its timing ECO (run r26), and ended with exit status 0. The installed
+`signoff` command gives `SIGNOFF PASS` with the release bars on both levels
+(29 checks passed in the partition, 30 in the top), and every check of the
+project's own passes: the layout check of both levels, the scan shift
+through all 38 chains, the four-state simulation, flat timing and the clock
+table. The figures below come from run r26, and only documents, run records,
+the pictures and `signoff/pending` were committed after f6575d1. The measured areas are
 given in the next table, beside release 1.0.1 (run r21).
 
 | Level | Cell area | Die area | Final utilization |
@@ -45,12 +42,12 @@ given in the next table, beside release 1.0.1 (run r21).
 
 The hold buffers on scan links fell from 4,321 to 38 in the partition and
 from 3,688 to 46 in the top, and all hold buffers from 6,982 to 3,526 and
-from 3,947 to 824 (records r20 and r25).
+from 3,947 to 824 (records r20 and r25, and the power groups of run r26).
 
 ## Targets and results
 
 The next table sets the specification's targets against the measured
-figures of run r25. Bench figures are from the sign-off bench check.
+figures of run r26. Bench figures are from the sign-off bench check.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -60,7 +57,7 @@ figures of run r25. Bench figures are from the sign-off bench check.
 | Hold, partition (sign-off) | met at SS and FF, both modes | +1.3 ps at FF |
 | Setup, top (sign-off) | met | +0.1 ps at SS |
 | Hold, top (sign-off) | met | +6.1 ps at FF |
-| Setup, flat hierarchy | met | `core_clk` +0.1 ps, `rx_clk` **-3.76 ps** at SS (8 endpoints, open) |
+| Setup, flat hierarchy | met | `core_clk` +0.1 ps, `rx_clk` +1.27 ps at SS |
 | Hold, flat hierarchy | met at FF | +4.3 ps |
 | Data slew | at most 320 ps | 306.2 ps partition, 304.7 ps top |
 | `core_clk` insertion, every flop and macro | at most 600 ps | 507.3 ps at SS, 310.2 ps at FF |
@@ -73,7 +70,7 @@ figures of run r25. Bench figures are from the sign-off bench check.
 | DRC, LVS | clean | both levels clean |
 | Partition utilization | 54% | 54.1% projected, 54.3% final |
 | Channels | at most 12 um | 9.83 to 10.03 um |
-| SLVT share | at most 32% of instances | 5.6% partition, 3.3% top |
+| SLVT share | at most 32% of instances | 5.6% partition, 10.7% top |
 | Scan chains | at most 1,000 flops, one domain | 8 a partition, 6 in the top, all 38 shift on the routed netlists |
 | Coverage | at least 90% of lines and branches | 99.1% / 98.8% partition, 99.2% / 98.6% top |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 / 18 partition, 28 / 19 top |
@@ -86,32 +83,20 @@ checks in every simulation that the block the CRC takes as a marker is one.
 
 ## Open items
 
-Six rows stand in `signoff/pending`, each with its figure and cause.
-
-- Flat timing: `rx_clk` setup -3.76 ps at SS on 8 paths from `rx_data`
-  into a partition's input register. The partition's ECO now times these
-  inputs as sign-off does and stops at 0 ps (+0.05 ps in its sign-off), and
-  the top's port wiring adds about 4 ps. A setup margin on the member
-  inputs in the partition's ECO is the fix that follows; it was not made.
-- Clock table: every limit of the specification is met, but 5 regions lie
-  outside the trunk plan's windows, which were taken from the development
-  build. That partition's latency was 236 ps, against 184 ps in the release
-  build, so the regional gates now stand at 251 ps against a window of 130
-  to 220 ps. Windows derived from the measured latency would follow it.
-- Four mutant survivors in the lane-pair logic under a shared tracker,
-  which the mutant draw of release 1.0 did not reach. The testbench is
-  locked in this release, so they get no new test (record r23). The mutant
-  checks meet their bars.
+Four rows stand in `signoff/pending`. They are mutant survivors in the
+lane-pair logic under a shared tracker, which the mutant draw of release 1.0
+did not reach. The testbench is locked in this release, so they get no new
+test (record r23). The mutant checks meet their bars.
 
 The weaknesses below are listed in the release notes too.
 
-- Setup margins are thin: +0.05 ps in the partition's sign-off and +0.1 ps
-  in the top's, against +16.6 and +9.8 ps in release 1.0.1.
-- The top's static drop rose from 0.75% to 1.42% (VSS), with its worst
-  point at a partition's centre, where the analysis draws the partition's
-  current. The cause was not traced. The summed drop on VDD is 2.04% of 3%.
-- `runs/signoff.csv` holds the development build's figures (record r24);
-  the release run's record check found its own within 2% of them.
+- Setup margins are thin: +0.05 ps in the partition's sign-off, +0.1 ps in
+  the top's and +1.27 ps on the member inputs in flat timing, against
+  +16.6, +9.8 and +6.7 ps in release 1.0.1.
+- The member inputs meet flat timing because the top's 2,116 port buffers
+  on them are SLVT. The partition's own budget counts 40 ps for the top's
+  buffer and wire, which does not cover the 23 ps by which the top's
+  reference register stands after the partition's mean (record r26).
 - About 1% of scan links may lose more hold slack from global routing to
   routing than their margin. The routed ECO holds them to 2.1 ps, and
   sign-off's shift hold at SS and FF passes on both levels.
