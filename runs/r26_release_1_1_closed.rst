@@ -131,10 +131,19 @@ Records and hand-off
 
 A second sign-off of each level on the same build with ``--record``
 refreshed ``runs/signoff.csv`` (sign-off refuses ``--record`` with
-``--release``). ``make handoff`` wrote the views from this run's databases
+``--release``), whose figures until then were the development build's of
+record r24. Its record check is not applicable while it writes::
+
+    SIGNOFF PASS fxt_member: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gimli_fxt: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make handoff`` wrote the views from this run's databases
 (``fxt_member/base/6_final.odb``, SHA-256 eaba24f5…, and
-``gimli_fxt/eco/6_final.odb``, 66419880…), and the routed pictures in
-``runs/`` were drawn again from them.
+``gimli_fxt/eco/6_final.odb``, 66419880…), 22 views with their manifest.
+The routed pictures drawn again from these databases came out byte-equal to
+r25's in ``runs/``, since a flavour swap moves no cell. CI (``.ci/run`` in a
+fresh clone, empty HOME) passed at the first commit of this record in
+14 min 4 s.
 
 Not checked
 ===========
