@@ -31,9 +31,9 @@ Release  Commit      Built by                     Content
                                                   buffers, clock windows by reference (run r26)
 =======  ==========  ===========================  ==================================================
 
-Release 1.1's notes, run records, pictures and README figures were
-committed after f6575d1 and change only ``doc/``, ``runs/``, the README and
-the open items of ``signoff/pending``, so the design, flow, scripts and
+Release 1.1's notes, run records and README figures were committed after
+f6575d1 and change only ``doc/``, ``runs/``, the README and the open items
+of ``signoff/pending``, so the design, flow, scripts and
 testbench of any later commit of 1.1 are those that run r26 built. Run r25
 built an earlier commit of 1.1 (0c1cf73), on which flat timing and the clock
 table failed. Release 1.0.1 stays buildable from its own commit.

@@ -31,8 +31,8 @@ its timing ECO (run r26), and ended with exit status 0. The installed
 (29 checks passed in the partition, 30 in the top), and every check of the
 project's own passes: the layout check of both levels, the scan shift
 through all 38 chains, the four-state simulation, flat timing and the clock
-table. The figures below come from run r26, and only documents, run records,
-the pictures and `signoff/pending` were committed after f6575d1. The measured areas are
+table. The figures below come from run r26, and only documents, run records
+and `signoff/pending` were committed after f6575d1. The measured areas are
 given in the next table, beside release 1.0.1 (run r21).
 
 | Level | Cell area | Die area | Final utilization |
