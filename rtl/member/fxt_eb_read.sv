@@ -5,6 +5,7 @@
 module fxt_eb_read (
   input  logic         clk,
   input  logic         rst,
+  input  logic         member_rst,
 
   input  logic         rd_run,
   input  logic         rd_req,
@@ -37,6 +38,7 @@ module fxt_eb_read (
   logic       discard;
   logic       request;
   logic       running;
+  logic       restart;
   logic       read_word;
   logic       empty_read;
   logic       word_present;
@@ -82,7 +84,7 @@ module fxt_eb_read (
   // Read pointer
   // ---------------------------------------------------------------------------
 
-  assign discard = rst || !rd_run;
+  assign discard = rst || !rd_run || restart;
 
   // A discard steps one word a cycle so that the Gray pointer seen by the
   // write side changes one bit at a time. The pointer jumps only while the
@@ -100,13 +102,29 @@ module fxt_eb_read (
   end
 
   // ---------------------------------------------------------------------------
+  // Restart wait
+  // ---------------------------------------------------------------------------
+
+  // A member reset keeps this side discarding until the write side's ready
+  // level has been seen low. With rx_clk stopped during the reset pulse, the
+  // write side restarts only when its clock returns, which can be long after
+  // this side's own reset has ended.
+  always_ff @(posedge clk) begin
+    if (member_rst && write_ready) begin
+      restart <= 1'b1;
+    end else if (!write_ready) begin
+      restart <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // FLUSH and RUN
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (discard || !write_ready) begin
       running <= 1'b0;
-    end else if (!running && (sts_level >= {1'b0, start_level})) begin
+    end else if (!running && (distance >= {1'b0, start_level})) begin
       running <= 1'b1;
     end
   end
@@ -139,8 +157,9 @@ module fxt_eb_read (
   // Status
   // ---------------------------------------------------------------------------
 
+  // The pointers disagree for a cycle while the write side restarts
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || restart || !write_ready) begin
       sts_level <= '0;
     end else begin
       sts_level <= distance;

@@ -117,7 +117,8 @@ module fxt_member #(
   );
 
   // The read side also resets with the member, and takes that reset through
-  // its own synchronizer so that it works while rx_clk is stopped.
+  // its own synchronizer so that it works while rx_clk is stopped. It then
+  // waits for the write side's ready level to fall before it runs again.
   fxt_reset_sync u_member_reset_core (
     .clk      (core_clk),
     .rst_n_in (rx_rst_n),
@@ -305,6 +306,7 @@ module fxt_member #(
   fxt_eb_read u_eb_read (
     .clk                (core_clk),
     .rst                (read_rst),
+    .member_rst         (member_rst_core),
     .rd_run             (rd_run),
     .rd_req             (rd_req),
     .start_level        (cfg_start_level),
