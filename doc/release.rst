@@ -196,6 +196,14 @@ and 101 in the partition, 106 in the top). The mutant checks meet their
 bars, and the testbench is locked in this release, so they get no new test
 (record r23).
 
+The clock table of release 1.1 is not an independent test of the trunk
+plan. The plan's windows were last drawn with the arrivals of run r25 in
+view, and run r26's arrivals equal r25's. The windows of the partitions and
+of the regional gates are set from the build's own mean arrival, so they
+cannot detect a shift of the whole tree, which only the absolute limits of
+600, 100 and 30 ps on ``core_clk`` and 350 and 80 ps on ``rx_clk`` bound.
+Those limits and the enable slacks are measured and met.
+
 Run r25 failed two own checks, both of which pass in run r26 after these
 fixes:
 

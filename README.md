@@ -88,6 +88,14 @@ lane-pair logic under a shared tracker, which the mutant draw of release 1.0
 did not reach. The testbench is locked in this release, so they get no new
 test (record r23). The mutant checks meet their bars.
 
+The clock table of this release is not an independent test of the trunk
+plan. The plan's windows were last drawn with the arrivals of run r25 in
+view, and run r26's arrivals equal r25's. The windows of the partitions and
+of the regional gates are also set from the build's own mean arrival, so
+they cannot detect a shift of the whole tree, which only the absolute limits
+of 600, 100 and 30 ps on `core_clk` and 350 and 80 ps on `rx_clk` bound.
+Those limits and the enable slacks are measured and met.
+
 The weaknesses below are listed in the release notes too.
 
 - Setup margins are thin: +0.05 ps in the partition's sign-off, +0.1 ps in
