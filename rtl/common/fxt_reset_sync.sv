@@ -5,7 +5,8 @@
 module fxt_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  output logic rst_out
+  output logic rst_out,
+  output logic rst_n_async
 );
 
   logic release_stage1;
@@ -22,6 +23,10 @@ module fxt_reset_sync (
       release_stage2 <= release_stage1;
     end
   end
+
+  // Asynchronous clear for the few flops that must fall while the clock is
+  // stopped. It is released on the second clock edge after the raw reset.
+  assign rst_n_async = release_stage2;
 
   // Two ordinary flops follow so that assertion also reaches the logic on a
   // clock edge. The asynchronous output must never drive synchronous logic.

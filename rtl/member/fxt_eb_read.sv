@@ -5,7 +5,6 @@
 module fxt_eb_read (
   input  logic         clk,
   input  logic         rst,
-  input  logic         member_rst,
 
   input  logic         rd_run,
   input  logic         rd_req,
@@ -38,7 +37,6 @@ module fxt_eb_read (
   logic       discard;
   logic       request;
   logic       running;
-  logic       restart;
   logic       read_word;
   logic       empty_read;
   logic       word_present;
@@ -84,11 +82,13 @@ module fxt_eb_read (
   // Read pointer
   // ---------------------------------------------------------------------------
 
-  assign discard = rst || !rd_run || restart;
+  assign discard = rst || !rd_run;
 
   // A discard steps one word a cycle so that the Gray pointer seen by the
   // write side changes one bit at a time. The pointer jumps only while the
-  // write side restarts, when its own pointer has gone back to zero.
+  // write side's ready level is low, when that side neither writes nor counts
+  // overflows. After a reset no word is written before the overhead locks
+  // again, long after the jump back to zero has reached the write side.
   always_ff @(posedge clk) begin
     if (!write_ready || (discard && out_of_range)) begin
       read_pointer <= write_pointer;
@@ -99,22 +99,6 @@ module fxt_eb_read (
 
   always_ff @(posedge clk) begin
     read_pointer_gray <= read_pointer ^ (read_pointer >> 1);
-  end
-
-  // ---------------------------------------------------------------------------
-  // Restart wait
-  // ---------------------------------------------------------------------------
-
-  // A member reset keeps this side discarding until the write side's ready
-  // level has been seen low. With rx_clk stopped during the reset pulse, the
-  // write side restarts only when its clock returns, which can be long after
-  // this side's own reset has ended.
-  always_ff @(posedge clk) begin
-    if (member_rst && write_ready) begin
-      restart <= 1'b1;
-    end else if (!write_ready) begin
-      restart <= 1'b0;
-    end
   end
 
   // ---------------------------------------------------------------------------
@@ -159,7 +143,7 @@ module fxt_eb_read (
 
   // The pointers disagree for a cycle while the write side restarts
   always_ff @(posedge clk) begin
-    if (rst || restart || !write_ready) begin
+    if (rst || !write_ready || out_of_range) begin
       sts_level <= '0;
     end else begin
       sts_level <= distance;

@@ -5,6 +5,7 @@
 module fxt_eb_write (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n_async,
 
   input  logic         pk_valid,
   input  logic [527:0] pk_data,
@@ -82,8 +83,12 @@ module fxt_eb_write (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  // Ready falls with the raw reset, also while rx_clk is stopped, so that the
+  // read side holds in FLUSH until this side has been reset on its own edges.
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
+      ready <= 1'b0;
+    end else if (rst) begin
       ready <= 1'b0;
     end else begin
       ready <= 1'b1;

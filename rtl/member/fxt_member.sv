@@ -54,6 +54,7 @@ module fxt_member #(
 );
 
   logic         rx_rst;
+  logic         rx_rst_n_async;
   logic         core_rst;
   logic         member_rst_core;
   logic         read_rst;
@@ -105,24 +106,26 @@ module fxt_member #(
   // ---------------------------------------------------------------------------
 
   fxt_reset_sync u_rx_reset (
-    .clk      (rx_clk),
-    .rst_n_in (rx_rst_n),
-    .rst_out  (rx_rst)
+    .clk         (rx_clk),
+    .rst_n_in    (rx_rst_n),
+    .rst_out     (rx_rst),
+    .rst_n_async (rx_rst_n_async)
   );
 
   fxt_reset_sync u_core_reset (
-    .clk      (core_clk),
-    .rst_n_in (core_rst_n),
-    .rst_out  (core_rst)
+    .clk         (core_clk),
+    .rst_n_in    (core_rst_n),
+    .rst_out     (core_rst),
+    .rst_n_async ()
   );
 
   // The read side also resets with the member, and takes that reset through
-  // its own synchronizer so that it works while rx_clk is stopped. It then
-  // waits for the write side's ready level to fall before it runs again.
+  // its own synchronizer so that it works while rx_clk is stopped.
   fxt_reset_sync u_member_reset_core (
-    .clk      (core_clk),
-    .rst_n_in (rx_rst_n),
-    .rst_out  (member_rst_core)
+    .clk         (core_clk),
+    .rst_n_in    (rx_rst_n),
+    .rst_out     (member_rst_core),
+    .rst_n_async ()
   );
 
   assign read_rst = core_rst || member_rst_core;
@@ -274,6 +277,7 @@ module fxt_member #(
   fxt_eb_write u_eb_write (
     .clk                (rx_clk),
     .rst                (rx_rst),
+    .rst_n_async        (rx_rst_n_async),
     .pk_valid           (pk_valid),
     .pk_data            (pk_data),
     .pk_tag             (pk_tag),
@@ -306,7 +310,6 @@ module fxt_member #(
   fxt_eb_read u_eb_read (
     .clk                (core_clk),
     .rst                (read_rst),
-    .member_rst         (member_rst_core),
     .rd_run             (rd_run),
     .rd_req             (rd_req),
     .start_level        (cfg_start_level),

@@ -54,8 +54,9 @@ module gimli_fxt (
 
   fxt_reset_sync u_core_reset_sync (
     .clk      (core_clk),
-    .rst_n_in (core_rst_n),
-    .rst_out  (core_rst)
+    .rst_n_in    (core_rst_n),
+    .rst_out     (core_rst),
+    .rst_n_async ()
   );
 
   // ---------------------------------------------------------------------------
