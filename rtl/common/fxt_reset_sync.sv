@@ -26,10 +26,12 @@ module fxt_reset_sync (
 
   // Asynchronous clear for the few flops that must fall while the clock is
   // stopped. It is released on the second clock edge after the raw reset.
+  // Logic behind those flops sees them fall between edges, and must need
+  // nothing from them until the synchronous reset has acted.
   assign rst_n_async = release_stage2;
 
-  // Two ordinary flops follow so that assertion also reaches the logic on a
-  // clock edge. The asynchronous output must never drive synchronous logic.
+  // Two ordinary flops follow so that assertion also reaches all other logic
+  // on a clock edge.
   always_ff @(posedge clk) begin
     reset_stage3 <= ~release_stage2;
     rst_out      <= reset_stage3;

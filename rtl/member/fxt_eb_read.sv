@@ -37,6 +37,8 @@ module fxt_eb_read (
   logic       discard;
   logic       request;
   logic       running;
+  logic [1:0] ready_history;
+  logic       restarting;
   logic       read_word;
   logic       empty_read;
   logic       word_present;
@@ -55,6 +57,16 @@ module fxt_eb_read (
   always_ff @(posedge clk) begin
     write_pointer <= write_pointer_decoded;
   end
+
+  // The write side restarts while its ready level is low. The read side
+  // follows its pointer for two more cycles after the level rises, because
+  // the two cross separately and the pointer passes one more register, so its
+  // return to zero could otherwise be missed after a short restart.
+  always_ff @(posedge clk) begin
+    ready_history <= {ready_history[0], write_ready};
+  end
+
+  assign restarting = !write_ready || (ready_history != 2'b11);
 
   assign distance     = write_pointer - read_pointer;
   assign available    = write_pointer != read_pointer;
@@ -85,12 +97,13 @@ module fxt_eb_read (
   assign discard = rst || !rd_run;
 
   // A discard steps one word a cycle so that the Gray pointer seen by the
-  // write side changes one bit at a time. The pointer jumps only while the
-  // write side's ready level is low, when that side neither writes nor counts
-  // overflows. After a reset no word is written before the overhead locks
+  // write side changes one bit at a time. The pointer jumps while the write
+  // side restarts, when that side neither writes nor counts overflows, and
+  // when the pointers are more than 64 words apart, which no fill in RUN
+  // reaches. After a reset no word is written before the overhead locks
   // again, long after the jump back to zero has reached the write side.
   always_ff @(posedge clk) begin
-    if (!write_ready || (discard && out_of_range)) begin
+    if (restarting || out_of_range) begin
       read_pointer <= write_pointer;
     end else if (read_word || (discard && available)) begin
       read_pointer <= read_pointer + 7'd1;
@@ -106,9 +119,9 @@ module fxt_eb_read (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (discard || !write_ready) begin
+    if (discard || restarting) begin
       running <= 1'b0;
-    end else if (!running && (distance >= {1'b0, start_level})) begin
+    end else if (!running && !out_of_range && (distance >= {1'b0, start_level})) begin
       running <= 1'b1;
     end
   end
@@ -143,7 +156,7 @@ module fxt_eb_read (
 
   // The pointers disagree for a cycle while the write side restarts
   always_ff @(posedge clk) begin
-    if (rst || !write_ready || out_of_range) begin
+    if (rst || restarting || out_of_range) begin
       sts_level <= '0;
     end else begin
       sts_level <= distance;
