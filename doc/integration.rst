@@ -155,7 +155,8 @@ all clocks run at 100 MHz, ``scan_en`` is held at 1 and both resets are held
 inactive. In functional mode ``scan_en`` must be held at 0. The scan flops are
 SDFH cells with an inverting output, so a chain can deliver its data inverted,
 as the scan definition of the netlist states. The asynchronous-reset flops of
-the reset synchronizers are not scanned.
+the reset synchronizers and the write side's ready flop of each partition are
+not scanned.
 
 
 5  Hand-off views

@@ -150,9 +150,12 @@ expected position, the one that completes lock included, and they keep their
 values through missed markers.
 
 Multiframe lock is status only. In overhead lock it is gained when OMF
-changes value and changes again exactly 16 overhead frames later. It is lost
-when OMF differs from its expected value in two consecutive overhead frames,
-or with overhead lock.
+changes value and changes again exactly 16 overhead frames later. An OMF
+change sooner than 16 overhead frames after the one that started the count
+starts a new count. A missed marker, or a 16th frame without the change, ends
+the count. Multiframe lock is lost when OMF differs from its expected value in
+two consecutive overhead frames, or with overhead lock. A count starts only
+with a change after the overhead frame in which multiframe lock was lost.
 
 A commit that changes R (section 8.4) returns all four lane pairs of the
 member to searching. A commit that changes only slot maps leaves lock alone.
@@ -225,32 +228,49 @@ holds 64 words according to the read pointer as synchronized into
 For each instance ``i`` the write side keeps a position record, loaded with
 the word number and the block 0 position of each word written whose block 0
 has instance ``i``. A record is zero after the write side's reset until such a
-word is written. The write side raises its ready level one cycle after it
-leaves reset.
+word is written. The write side's ready level falls as soon as ``rx_rst_n``
+is asserted, also while ``rx_clk`` is stopped, and rises one cycle after the
+write side leaves reset.
 
 4.2  Read side
 --------------
 
 The read side runs on the member's regional core clock and has two states,
-FLUSH and RUN. In FLUSH each request gets an empty word. While ``rd_run``
-(section 6.2) is low or the read side is in reset, the buffer is discarded.
-The read pointer then steps one word per cycle towards the synchronized write
-pointer, so that the Gray pointer seen by the write side changes one bit at a
-time, and the buffer ends up empty. While the synchronized ready level is low,
-the write side has restarted from 0, and the read pointer is set straight to
-the synchronized write pointer. When ``rd_run`` and the ready level are high
-and the reset has ended, the pointer stops, and the read side enters RUN once
-the fill reaches the start level. In RUN each request reads one word when the
-fill is at least one word, and otherwise it returns an empty word and adds one
-to the empty-read count. The read side returns to FLUSH when ``rd_run`` falls
-and when it is reset. Requests answered in FLUSH are not counted as empty
-reads.
+FLUSH and RUN. In FLUSH each request gets an empty word. The buffer is
+discarded while ``rd_run`` (section 6.2) is low and while the read side is in
+reset. The read pointer then steps one word per cycle towards the
+synchronized write pointer, so that the Gray pointer seen by the write side
+changes one bit at a time, and the buffer ends up empty. While the
+synchronized ready level is low, and for two cycles after it rises, the
+write side is restarting from 0, and the read pointer is set straight to the
+synchronized write pointer. It is set the same way whenever the two pointers
+are more than 64 words apart, which is not a legal fill. The ready level
+falls with the reset pin and rises only after the write side has been reset
+on its own clock edges, so after an rx reset the read side never leaves
+FLUSH before the write side has restarted, whether or not ``rx_clk`` ran
+during the pulse (section 10.4).
+
+When ``rd_run`` is high, the reset has ended and the write side is not
+restarting, the pointer stops, and the read side enters RUN once the fill
+reaches the start level. The decision compares the fill of the cycle in
+which it is made, so RUN starts with at least the start level in the buffer.
+With a start level of 1 the first request in RUN therefore reads a word. In
+RUN each request reads one word when the fill is at least one word, and
+otherwise it returns an empty word and adds one to the empty-read count. The
+read side returns to FLUSH when ``rd_run`` falls, when the synchronized ready
+level falls and when it is reset. Requests answered in FLUSH are not counted
+as empty reads.
 
 The fill is the synchronized write pointer minus the read pointer, in words
-(0 to 64). The high-level alarm is raised while the read side is in RUN and
-the fill is at or above the alarm level. Empty reads are normal, because the
-schedule reads each member slightly faster than it writes, and they raise no
-alarm. The overflow count and the alarm are the error indications.
+(0 to 64). The fill level (``sts_level``) reads 0 while the read side is in
+reset, while the write side is restarting and when the two pointers are more
+than 64 words apart, and otherwise it gives the fill. The pointers
+can stand that far apart for a cycle after the write side restarts, or after
+the member's gate opens on a buffer that restarted while it was closed. The
+high-level alarm is raised while the read side is in RUN and the fill is at
+or above the alarm level. Empty reads are normal, because the schedule reads
+each member slightly faster than it writes, and they raise no alarm. The
+overflow count and the alarm are the error indications.
 
 
 5  Line output
@@ -305,7 +325,7 @@ line_tag[43h+42]            Present
 A half is present when its entry marks it used, the active table is valid and
 the named member returned a word. A half that is not present is all zeros in
 ``line_data`` and ``line_tag``. While ``line_valid`` is low, ``line_data`` and
-``line_tag`` carry no meaning. An entry that names one member for both halves
+``line_tag`` carry no meaning. An entry whose two used halves name one member
 is read as if its half 1 were unused.
 
 5.3  Count words
@@ -341,7 +361,7 @@ in that frame by a few words. The sum over consecutive good frames is exact.
 5.4  Good count words
 ---------------------
 
-A count word has ``line_count_good`` high only when all of the following
+A count word has ``line_count_good`` high exactly when all of the following
 hold, and otherwise its data fields have no meaning:
 
 - snapshots ``k - 1`` and ``k`` were both requested at their frame boundary
@@ -380,8 +400,9 @@ Bits   Meaning
 [6:5]  Half 1 member
 =====  =======================
 
-Other bits are stored, read back and ignored. An entry may name one member
-for both halves. It is stored as written and its half 1 is treated as unused.
+Other bits are stored, read back and ignored. The member field of an unused
+half is ignored. An entry whose two used halves name one member is stored as
+written, and its half 1 is treated as unused.
 
 Software must write tables that meet two rules, which the hardware does not
 check. A member with a share of S entries per frame is read at S/256 words per
@@ -432,9 +453,16 @@ shift.
 To add member ``m`` without a hit on the others, software enables ``m``
 first, so that its gate opens and its read side discards, then loads a table
 that names ``m`` and requests the swap. At the swap ``rd_run[m]`` rises and
-the read side waits for the start level before it serves words. To remove a
-member, the swap to a table without it comes first and the member is
-disabled afterwards. An enabled member that the active table does not name
+the read side waits for the start level before it serves words. The enable
+must reach the member at least 300 core cycles before the swap to a table
+that names it, so that the words its buffer held while its gate was closed
+are discarded. Otherwise its first words can be such words, and its fill can
+start far above the start level. A full buffer of 64 words, discarded at one
+word per cycle while a full member writes 0.78133 words per ns, empties in
+64 / (1 - 0.78133) ns, about 293 ns.
+
+To remove a member, the swap to a table without it comes first and the member
+is disabled afterwards. An enabled member that the active table does not name
 discards continuously, so it never overflows or raises the alarm. A disabled
 member whose recovered clock runs is not read, so its buffer stays full and
 its overflow count advances. That count carries no meaning until the member
@@ -508,12 +536,12 @@ Refused         2'b11       1       tag       0                              1
 ``cfg_out_last`` is high on the final word of each response. The response is
 sent after the last word of its packet is accepted and waits on
 ``cfg_out_ready`` for as long as needed. ``cfg_in_ready`` is low from the
-cycle after a packet's last word is accepted up to the cycle in which the
-last word of its response is accepted, and it rises in the next cycle.
-Packets are therefore handled one at a time and in order. A value written
-by a packet is in effect, and reads back, by the time its response is
-offered. Nothing the engine waits on depends on a recovered clock or on a
-gated region.
+cycle after a packet's last word is accepted up to the cycle in which the last
+word of its response is accepted, and it rises in the next cycle. At all other
+times after a core reset has ended, ``cfg_in_ready`` is high. Packets are
+therefore handled one at a time and in order. A value written by a packet is
+in effect, and reads back, by the time its response is offered. Nothing the
+engine waits on depends on a recovered clock or on a gated region.
 
 
 8  Register map
@@ -583,15 +611,17 @@ Offset  Bits     Type  Field                                             Reset
 
 The reset column gives the value after a core reset. Fields marked rx follow
 the member's rx side, which a core reset does not touch, and they are cleared
-by the member's rx reset. The alarm and the fill level come from the read
-side, which holds its last values while its gate is closed. Slot map bit ``s``
-set means that slot ``s`` is available (kept). The offsets +0x03 to +0x07
-and +0x15 to +0x1F are unmapped. The status registers are indexed by the
-instance number read from the overhead, and an instance that no lane pair
-carries in lock reads 0. The overflow and CRC counts wrap. The empty-read
-register is the difference of the member's running empty-read count between
-the last two frame boundary pulls, so a read close to a boundary can fall into
-either frame, and the value of a frame that overlaps a reset has no meaning.
+by the member's rx reset. Fields marked rx are undefined until the member's rx
+clock has run through an rx reset. The alarm and the fill level come from the
+read side, which holds its last values while its gate is closed. Slot map bit
+``s`` set means that slot ``s`` is available (kept). The offsets +0x03 to
++0x07 and +0x15 to +0x1F are unmapped. The status registers are indexed by the
+instance number read from the overhead. An instance that no lane pair carries
+in lock reads 0 in register +0x10, and its CRC error count keeps its value.
+The overflow and CRC counts wrap. The empty-read register is the difference of
+the member's running empty-read count between the last two frame boundary
+pulls, so a read close to a boundary can fall into either frame, and the value
+of a frame that overlaps a reset has no meaning.
 
 The enable, start level and alarm level act on the member at once. The
 start level matters only in FLUSH. A start level of 0 lets the read side
@@ -646,9 +676,9 @@ sit on the east edge. A toggle is a one-bit request or acknowledge that
 changes value once per transfer, and held data is stable while its transfer
 is in flight.
 
-===================  ===  =====  ==============  ================================================
+===================  ===  =====  ==============  ==========================================================
 Port                 Dir  Width  Clock           Function
-===================  ===  =====  ==============  ================================================
+===================  ===  =====  ==============  ==========================================================
 ``rx_clk``           in   1                      Recovered clock
 ``rx_rst_n``         in   1      async           rx reset, raw, active low
 ``rx_valid``         in   1      rx_clk          Blocks present
@@ -678,11 +708,11 @@ Port                 Dir  Width  Clock           Function
 ``sts_ovf_gray``     out  8      rx, Gray        Overflow count
 ``sts_level``        out  7      core_clk        Fill, words
 ``sts_alarm``        out  1      core_clk        High-level alarm
-``sts_empty_count``  out  16     core_clk        Empty reads, running count, wraps
+``sts_empty_count``  out  16     core_clk        Empty reads, running count, wraps, cleared by either reset
 ``scan_en``          in   1                      Scan shift enable
 ``scan_in``          in   8                      Scan chain inputs
 ``scan_out``         out  8                      Scan chain outputs
-===================  ===  =====  ==============  ================================================
+===================  ===  =====  ==============  ==========================================================
 
 Scan bits [6:0] are the seven ``rx_clk`` chains of the partition, of at most
 916 flops each, and bit 7 is its ``core_clk`` chain of 637 flops. The top's
@@ -744,10 +774,15 @@ First input transfer sampled in normal operation        5th after release
 ======================================================  ====================
 
 Transfers offered in the two cycles after assertion can be lost, whether or
-not they complete a handshake. A reset pin must be held low for at least eight
-cycles of its clock, to avoid a read side that leaves its reset before the
-write side has cleared its ready level and pointer. The first accesses after
-each reset are given in section 11.4.
+not they complete a handshake. While its clock runs, a reset pin must be held
+low for at least eight cycles of its clock. An rx reset pulsed while
+``rx_clk<k>`` is stopped must last at least 10.24 ns, and it takes effect on
+the first edges after the clock returns. In the ``rx_clk<k>`` region both
+assertion and release are then counted from the return of the clock, so the
+region is in reset at the third and fourth edges only. The write side's ready
+level is the exception, because it falls when the pin is asserted, with or
+without a clock, and rises at the fifth edge (section 4.1). The first
+accesses after each reset are given in section 11.4.
 
 10.2  Core reset alone
 ----------------------
@@ -829,8 +864,21 @@ When a recovered clock stops, the member is marked lost after 32 core cycles
 stay outstanding, so commit pending stays set and its count words are not
 good. When the clock returns, the member is no longer lost after 16 toggle
 changes, and the read side restarts from FLUSH with the start level, so no
-word from before the stop is carried. A pulse on ``rx_rst_n<k>`` while the
-clock is stopped takes effect on the first edges after the clock returns.
+word completed before the stop is carried. Up to seven kept blocks that wait
+in the accumulator when the clock stops can lead the first word completed
+after the read side restarts.
+
+A pulse on ``rx_rst_n<k>`` while the clock is stopped (section 10.1) clears
+the write side's ready level at once, while the write side keeps its pointer
+until the clock returns. From the pulse on, the read side discards, returns
+no word and reads a fill of 0. The write side is reset on the third and
+fourth edges after the clock returns, and its ready level rises on the fifth.
+The read side sets its pointer to the restarted write pointer until two
+cycles after it sees that level high.
+The top sees the same low level, so the count words of the frames that
+contain it are not good (section 5.4) and a forced commit follows its rise
+(section 8.4). This holds whether or not the stop is long enough to mark the
+member lost.
 
 
 11  Requests that meet
@@ -1016,6 +1064,12 @@ The cases of the count snapshots are given in the next table.
 |                            | frames that overlap the reset are not good (section      |                    |
 |                            | 5.4).                                                    |                    |
 +----------------------------+----------------------------------------------------------+--------------------+
+| Core reset while a request | The top's toggle follows the synchronized acknowledge    | Not checked        |
+| is outstanding             | during the reset. This withdraws the request, but the    |                    |
+|                            | partition can still answer it, so the first boundary     |                    |
+|                            | after the reset can send no request. The count words of  |                    |
+|                            | frame 0 are then not good.                               |                    |
++----------------------------+----------------------------------------------------------+--------------------+
 | Snapshot request due while | No request is sent. The count words that need the        | ``clock_stop``     |
 | the previous one is        | missing snapshot are not good (section 5.4).             |                    |
 | unacknowledged             |                                                          |                    |
@@ -1050,10 +1104,11 @@ accepts after each reset is given in the next table.
 | after an rx reset of       | are not affected. Member k's half is empty. Its read     | earlier word). The |
 | member k                   | side takes requests again from the fifth ``core_clk``    | empty half is not  |
 |                            | edge, but it answers empty words, which are not counted  | checked.           |
-|                            | as empty reads, until the ready level of the restarted   |                    |
-|                            | write side has crossed and the fill has reached the      |                    |
-|                            | start level. No word written before the reset is         |                    |
-|                            | returned.                                                |                    |
+|                            | as empty reads, until the ready level, which falls with  | ``clock_stop``     |
+|                            | the reset pin, has risen again and the fill has reached  | (pulse with the    |
+|                            | the start level. This holds also when ``rx_clk<k>`` was  | clock stopped, no  |
+|                            | stopped during the pulse. No word written before the     | earlier word, fill |
+|                            | reset is returned.                                       | at most 64).       |
 +----------------------------+----------------------------------------------------------+--------------------+
 | rx transfer in the first   | The transfer sampled at the fifth ``rx_clk`` edge is the | ``first_transfer`` |
 | cycle after an rx reset    | first one taken, and the one at the fourth edge is       |                    |

@@ -66,18 +66,20 @@ blocks beside the decisions, so that the slot filter sees each block with its
 own decisions. The CRC takes its payload from the last stage of that delay,
 in the cycle in which the decision register flags the block as overhead.
 Each pair reads the instance number and the C copies from its own marker
-block, beside its lock decision, and keeps its own CRC remainder, overhead
-block index and error count. A tracker shares only the CRC update logic
+block, beside its lock decision, and keeps its own CRC remainder and overhead
+block index. CRC errors are counted per instance, for the instance number
+that the erring pair holds. A tracker shares only the CRC update logic
 between its pairs. A pair presents overhead blocks to it only once out of
 search, at its expected overhead positions, so one pair's blocks are at
 least ten cycles apart. When both pairs of a shared tracker present an
 overhead block in the same cycle, the first pair is served at once and the
 block of the second pair is held for one cycle. A reset clears the held
-block. A restart leaves it, and its check uses the lock recorded with it. That extra cycle lies on the CRC and overhead-field
-status path alone, never on the data or the filter decisions. In simulation
-an assertion checks that every block that the CRC takes as overhead block 0
-of a pair whose marker decode fired is itself a marker, the held block
-included, so a tap or delay that is one stage off fails the simulation.
+block. A restart leaves it, and its check uses the lock recorded with it.
+That extra cycle lies on the CRC and overhead-field status path alone, never
+on the data or the filter decisions. In simulation an assertion checks that
+every block that the CRC takes as overhead block 0 of a pair whose marker
+decode fired is itself a marker, the held block included, so a tap or delay
+that is one stage off fails the simulation.
 
 Lock is decided per block. A pair that has found a marker waits for the
 confirming marker one overhead frame later, and a miss there returns it to
@@ -135,9 +137,28 @@ in reset or ``rd_run`` is low, the pointer steps one word per cycle towards
 the synchronized write pointer, so that the Gray pointer seen by the write
 side changes one bit at a time, and the buffer ends up empty. The pointer
 jumps straight to the write pointer while the synchronized ready level is
-low, which means that the write side has restarted from 0. Because the read
-pointer has no reset value, it also jumps when the distance is over 64
-words, which is not a legal fill.
+low, which means that the write side is restarting from 0, and for two
+cycles after the level rises, because the pointer crosses through one more
+register than the level does. Because the read pointer has no reset value,
+it also jumps whenever the distance is over 64 words, which is not a legal
+fill, and RUN is never entered on such a distance.
+
+The write side clears its pointer only on edges of ``rx_clk``, which may be
+stopped while its reset pin is pulsed, and the read side's own reset can then
+end long before the write side restarts. The write side's ready flop is
+therefore cleared asynchronously by the rx reset synchronizer's release
+stages (section 2.3), so the ready level falls with the pin and rises only
+one cycle after the write side's own reset has ended. The read side, which
+follows the write pointer while that level is low, never runs on the old
+buffer. The multi-bit jump of the read pointer reaches the write side only
+while its ready level is low, when it neither writes nor counts overflows,
+and no word is written after an rx reset before the overhead locks again.
+The RUN decision compares the start level with the fill of the cycle in
+which it is made, so a word stepped over in the previous cycle is not
+counted and RUN starts with at least the start level in the buffer. The fill
+status reads 0 during the reset, while the write side restarts and when the
+pointers are more than 64 words apart, because the two pointers can disagree
+for a cycle while the write side restarts.
 
 1.6  Line merge and schedule
 ----------------------------
@@ -229,16 +250,19 @@ in each clock region (``fxt_reset_sync``). The synchronizer has two
 asynchronous-reset flops followed by two ordinary flops, so synchronous logic
 sees the assertion only on a clock edge of its own region. All other logic
 uses the last flop as a synchronous reset, because the ASAP7 scan flops have
-no reset pin. The read side of each buffer has its own synchronizer for the
-member's rx reset and is in reset while either reset is active.
+no reset pin. The one exception is the write side's ready flop, which the
+last asynchronous flop of the rx synchronizer clears directly (section 1.5).
+The read side of each buffer has its own synchronizer for the member's rx
+reset and is in reset while either reset is active.
 
 A synchronous reset needs clock edges. Every clock gate is therefore held
 open during a core reset, and the regional gates stay open for the hold time
 given in the Gimli-FXT interface specification, section 6.3, so that the
 gated registers see their reset. For the same reason the write side raises a
 ready level once its reset has been clocked through, and the read side does
-not leave FLUSH before it sees that level. No port accepts a transfer while
-the logic behind it is in reset.
+not leave FLUSH before it sees that level. The level falls with the reset
+pin, so this holds whether or not ``rx_clk`` ran during the pulse (section
+1.5). No port accepts a transfer while the logic behind it is in reset.
 
 2.4  Lost clocks
 ----------------
@@ -248,8 +272,13 @@ toggle that the partition drives from a free-running counter. A member whose
 toggle stops for 32 core cycles is marked lost. Its reads return empty words
 and its buffer is discarded, so no word written before the stop is carried
 after the clock returns. A reset pulse that arrives while the clock is
-stopped is applied on the first edges after it returns, because the
-asynchronous flops of the synchronizer hold it.
+stopped is applied in the rx region on the first edges after it returns,
+because the asynchronous flops of the synchronizer hold it. Those flops have
+already been released, so the rx region is reset on two edges only. The
+write side's ready level falls with the pulse itself and rises on the fifth
+edge after the clock returns, so the read side discards from the pulse on,
+and the top's forced commit and good-count rule see the restart, whether or
+not the stop is long enough to mark the member lost.
 
 
 3  Pull-to-data pipeline
@@ -358,13 +387,14 @@ overflows.
 --------------------
 
 ``core_clk`` enters at the middle of the east edge. A root buffer beside the
-pin drives two spine buffers at y = 101.5 and 276.5 um, each midway between
-two partitions, on wires of double width and spacing. Each spine buffer
-drives the regional gates of its two partitions, which stand beside the
-partitions' ``core_clk`` pins (y = 57.8, 145.3, 232.7 and 320.2 um), and two
-taps in the top strip level with those gates. The taps carry the trees of the
-top's registers, its own clock gates and the schedule RAMs. The merge
-datapath gate hangs from the root. Each regional gate is an
+pin drives two spine buffers at y = 101.0 and 274.9 um, each midway between
+the ``core_clk`` pins of two partitions. The trunk nets take a non-default
+rule of double spacing at the layer's own width, which cuts their coupling to
+neighbours. Each spine buffer drives the regional gates of its two partitions,
+which stand beside the partitions' ``core_clk`` pins (y = 57.6, 144.5, 231.5
+and 318.3 um), and two taps in the top strip level with those gates. The taps
+carry the trees of the top's registers, its own clock gates and the schedule
+RAMs. The merge datapath gate hangs from the root. Each regional gate is an
 ``ICGx4_ASAP7_75t_R`` that drives its partition's pin alone, and the merge
 gate is an ``ICGx2_ASAP7_75t_R``, each with ``scan_en`` as test enable. All
 trunk buffers are ``BUFx12_ASAP7_75t_L``, and the tree builder grows trees
@@ -697,7 +727,8 @@ here.
 =======
 
 Every functional register is a scan flop (``SDFH``, so the chains invert),
-except the asynchronous-reset flops of the reset synchronizers. Chains stay
+except the asynchronous-reset flops of the reset synchronizers and the write
+side's ready flop. Chains stay
 within one clock domain and hold at most 1,000 flops. The chain counts follow
 from the flop counts of synthesis, which are given in the next table beside
 the plan estimates (measured, the top in run "Both levels placed", the
@@ -706,7 +737,7 @@ partition at two trackers in run "Trackers at two, with the tap check").
 ==================  ===============  ==============  ============  ======  ==============
 Domain              Flops, plan      Scan flops      Asynchronous  Chains  Longest chain
 ==================  ===============  ==============  ============  ======  ==============
-Partition rx_clk    4,500            6,520           2             7       932
+Partition rx_clk    4,500            6,520           3             7       932
 Partition core_clk  1,000            637             4             1       637
 Top core_clk        4,500            5,559           2             6       927
 ==================  ===============  ==============  ============  ======  ==============
@@ -716,7 +747,8 @@ flops within the limit, and six the fewest for the top's 5,559. Each
 partition therefore has 8 chains, seven on ``rx_clk`` and one on
 ``core_clk``, and the top has 6 of its own. The top's scan ports are
 6 + 4 x 8 = 38 bits wide. The partition's core domain has four asynchronous
-flops because its read side has a synchronizer of its own for the rx reset.
+flops because its read side has a synchronizer of its own for the rx reset,
+and its rx domain has three, the ready flop among them.
 The flow swaps in the scan flops after the floorplan and stitches the chains
 after global placement, in serpentine order across bands of 5.4 um, which
 keeps the chain wires short while the cells are placed. Shift runs at 100 MHz
