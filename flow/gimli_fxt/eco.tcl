@@ -73,8 +73,9 @@ proc eco_swap {inst flavour} {
   return 1
 }
 
-# Data cells of a path: combinational cells only, since flops and clock
-# gates keep the flavour that their simulation models and views name
+# Data cells of a path: combinational cells only. Flops are swapped only
+# where no data cell is left to slow, and clock gates keep the flavour that
+# their simulation models name.
 proc eco_path_cells {path} {
   set cells {}
   foreach point [get_property $path points] {
@@ -233,13 +234,25 @@ proc eco_setup_at {inst} {
   return $worst
 }
 
+# Capture flops of the hold misses under the target
+proc eco_capture_flops {side slack_max} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 200 -slack_max $slack_max] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]] && [lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
 # Hold: each cell on a path under the target goes one flavour slower, and is
 # set back if that costs setup anywhere, or takes its outputs under the
 # setup guard
-proc eco_hold_rounds {hold_target setup_guard} {
+proc eco_hold_rounds {hold_target setup_guard {collect eco_failing_cells}} {
   for {set round 0} {$round < 4} {incr round} {
     set swapped 0
-    foreach inst [eco_failing_cells min $hold_target] {
+    foreach inst [$collect min $hold_target] {
       set master [[$inst getMaster] getName]
       set flavour [eco_flavour $master]
       set slower [dict get {SL L L R R R} $flavour]
@@ -255,7 +268,42 @@ proc eco_hold_rounds {hold_target setup_guard} {
       }
       incr swapped
     }
-    puts $::report "hold round $round (target $hold_target ps): $swapped cells swapped slower"
+    puts $::report "hold round $round (target $hold_target ps, $collect): $swapped cells swapped slower"
+    if {!$swapped} { break }
+  }
+}
+
+# A miss still left takes a faster flavour of the leaf buffer that clocks its
+# capture flop, which moves the capture edge earlier. It is set back if setup
+# gets worse anywhere below zero, or if the worst hold does not improve,
+# since the leaf's other flops launch earlier too.
+proc eco_hold_leaf_rounds {hold_target} {
+  for {set round 0} {$round < 4} {incr round} {
+    set leaves {}
+    foreach inst [eco_capture_flops min $hold_target] {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver eq "NULL"} { continue }
+      set leaf [$driver getInst]
+      if {[string match BUF* [[$leaf getMaster] getName]] && [lsearch -exact $leaves $leaf] < 0} {
+        lappend leaves $leaf
+      }
+    }
+    set swapped 0
+    foreach leaf $leaves {
+      set master [[$leaf getMaster] getName]
+      set faster [dict get {R L L SL SL SL} [eco_flavour $master]]
+      if {$faster eq [eco_flavour $master]} { continue }
+      set setup_before [sta::worst_slack_cmd max]
+      set hold_before  [sta::worst_slack_cmd min]
+      if {![eco_swap $leaf $faster]} { continue }
+      if {[sta::worst_slack_cmd max] < min(0.0, $setup_before) || [sta::worst_slack_cmd min] <= $hold_before} {
+        $leaf swapMaster [[ord::get_db] findMaster $master]
+        puts $::report "  [$leaf getName] back to $master"
+        continue
+      }
+      incr swapped
+    }
+    puts $::report "hold leaf round $round (target $hold_target ps): $swapped clock leaves swapped faster"
     if {!$swapped} { break }
   }
 }
@@ -278,6 +326,14 @@ set_false_path -hold -to $scan_ends
 eco_hold_rounds $hold_target $setup_guard
 unset_path_exceptions -hold -to $scan_ends
 eco_hold_rounds $::env(FXT_ECO_SCAN_HOLD_MARGIN) $setup_guard
+
+# A miss whose data cells have no slower flavour left takes the slower
+# flavour of its capture flop, whose hold time is then shorter. On the
+# partition's member inputs an LVT flop behind RVT hold buffers missed by
+# 2.5 ps (r27); its RVT flavour gained 1.6 ps and the SLVT flavour of its
+# leaf buffer 2.2 ps more.
+eco_hold_rounds $hold_target $setup_guard eco_capture_flops
+eco_hold_leaf_rounds $hold_target
 
 eco_summary after
 close $report
