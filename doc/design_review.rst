@@ -15,7 +15,10 @@ covered in release 1.0.1, A1 has its baseline measured there, and the fixes
 of A1 and A3 are part of release 1.1. Findings B1 to B16 came from a review of
 the revised specification of release 1.1 by a reviewer who was given only
 the requirements and that specification, before the RTL and flow were
-changed.
+changed. Findings D1 to D5 came from fault
+reports against release 1.1's read side (D1, D2) and from a review of the
+repair's RTL by a reviewer who had no part in it (D3 to D5), each worked
+edge by edge. Their fixes are part of release 1.1.1.
 
 Each finding is given in the next table with its severity, the fix now in the
 Gimli-FXT specification, and the test or run that covers it. The bench runs
@@ -321,6 +324,44 @@ netlists of both levels in the sign-off of release 1.1 (run r25).
 |     | edge at three M4 tracks a pin, and |          | least 76.46 um tall, ahead of the 2.3  | (record r25).                          |
 |     | a smaller partition could fall     |          | : 1 shape.                             |                                        |
 |     | below it.                          |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| D1  | An rx reset pulsed while rx_clk is | high     | The write side's ready flop is cleared | Bench run clock_stop (ten short stops  |
+|     | stopped ends the read side's own   |          | asynchronously by the rx reset         | with an rx reset, low and high, no     |
+|     | reset before the write side has    |          | synchronizer's last release stage, so  | earlier word, fill at most 64); fails  |
+|     | cleared its ready level or         |          | the level falls with the pin without a | on release 1.1's RTL.                  |
+|     | pointer, so the read side runs on  |          | clock.                                 |                                        |
+|     | the old buffer and returns words   |          |                                        |                                        |
+|     | written before the reset.          |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| D2  | The RUN decision compares the      | medium   | RUN is decided on the fill of the      | Bench run config (120 RUN entries at   |
+|     | start level with the fill          |          | current cycle.                         | start level 1); fails on release 1.1's |
+|     | registered in the previous cycle,  |          |                                        | RTL.                                   |
+|     | so RUN starts one word short of    |          |                                        |                                        |
+|     | the start level and, at level 1,   |          |                                        |                                        |
+|     | counts empty reads before the      |          |                                        |                                        |
+|     | first word.                        |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| D3  | A restart wait latched in the read | high     | No latched wait. The ready level       | Design change. No bench run closes a   |
+|     | side, as first proposed for D1,    |          | itself carries the reset (D1).         | gate around an rx reset.               |
+|     | never ends after an rx reset       |          |                                        |                                        |
+|     | applied while the member's         |          |                                        |                                        |
+|     | regional gate is closed, because   |          |                                        |                                        |
+|     | the gated read side sees no ready  |          |                                        |                                        |
+|     | low.                               |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| D4  | After a stopped-clock rx reset the | medium   | The read side follows the write        | A simulation of the buffer alone, with |
+|     | write pointer returns to zero only |          | pointer for two cycles after it sees   | the pointer crossing 0.7 ns late,      |
+|     | two rx cycles before ready rises,  |          | ready high.                            | failed 11 of 100 rounds without the    |
+|     | and the read side's copy of the    |          |                                        | fix and none of 100 with it. The bench |
+|     | pointer passes one more register,  |          |                                        | models no crossing delay, so it does   |
+|     | so a late pointer crossing or a    |          |                                        | not cover D4.                          |
+|     | slow core_clk leaves an old        |          |                                        |                                        |
+|     | pointer.                           |          |                                        |                                        |
++-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
+| D5  | RUN can start on a distance over   | low      | The pointer jumps on any distance over | Not run on the bench.                  |
+|     | 64 words, which only stale         |          | 64 words, and RUN is never entered on  |                                        |
+|     | pointers give, and the fill clamp  |          | one.                                   |                                        |
+|     | hides it.                          |          |                                        |                                        |
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 
 An RTL simulation cannot show metastability, so the resets run checks only

@@ -715,7 +715,7 @@ Port                 Dir  Width  Clock           Function
 ===================  ===  =====  ==============  ==========================================================
 
 Scan bits [6:0] are the seven ``rx_clk`` chains of the partition, of at most
-916 flops each, and bit 7 is its ``core_clk`` chain of 637 flops. The top's
+932 flops each, and bit 7 is its ``core_clk`` chain of 639 flops. The top's
 own six chains hold at most 927 flops each.
 
 9.2  Read port
@@ -851,9 +851,9 @@ Status                   Lock, counts, fill and ready read 0. Commit pending is 
 Partition                Accumulator, write pointer, word count, position records
                          and snapshot are cleared, the trackers search, and the
                          working copy takes the reset values until the next commit.
-                         While the synchronized ready level is low, the read pointer
-                         is set straight to the write pointer, so it follows it back
-                         to 0.
+                         While the synchronized ready level is low, and for two
+                         cycles after it rises, the read pointer is set straight to
+                         the write pointer, so it follows it back to 0.
 =======================  ==========================================================
 
 10.4  Lost clock
@@ -1100,10 +1100,10 @@ accepts after each reset is given in the next table.
 | first cycle after a core   | word is taken at the sixth edge. It is read as a header. |                    |
 | reset                      |                                                          |                    |
 +----------------------------+----------------------------------------------------------+--------------------+
-| Pull in the first cycle    | Accepted with the usual latency, and the other members   | ``resets`` (no     |
-| after an rx reset of       | are not affected. Member k's half is empty. Its read     | earlier word). The |
-| member k                   | side takes requests again from the fifth ``core_clk``    | empty half is not  |
-|                            | edge, but it answers empty words, which are not counted  | checked.           |
+| Pull in the first cycle    | Accepted with the usual latency, and the other members   | ``resets`` (empty  |
+| after an rx reset of       | are not affected. Member k's half is empty. Its read     | half, no earlier   |
+| member k                   | side takes requests again from the fifth ``core_clk``    | word).             |
+|                            | edge, but it answers empty words, which are not counted  |                    |
 |                            | as empty reads, until the ready level, which falls with  | ``clock_stop``     |
 |                            | the reset pin, has risen again and the fill has reached  | (pulse with the    |
 |                            | the start level. This holds also when ``rx_clk<k>`` was  | clock stopped, no  |

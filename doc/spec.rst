@@ -728,21 +728,20 @@ here.
 
 Every functional register is a scan flop (``SDFH``, so the chains invert),
 except the asynchronous-reset flops of the reset synchronizers and the write
-side's ready flop. Chains stay
-within one clock domain and hold at most 1,000 flops. The chain counts follow
-from the flop counts of synthesis, which are given in the next table beside
-the plan estimates (measured, the top in run "Both levels placed", the
-partition at two trackers in run "Trackers at two, with the tap check").
+side's ready flop. Chains stay within one clock domain and hold at most 1,000
+flops. The chain counts follow from the flop counts of synthesis, which are
+given in the next table beside the plan estimates (measured, the top in run
+"Both levels placed", the partition in run "Read-side repair built").
 
 ==================  ===============  ==============  ============  ======  ==============
 Domain              Flops, plan      Scan flops      Asynchronous  Chains  Longest chain
 ==================  ===============  ==============  ============  ======  ==============
-Partition rx_clk    4,500            6,520           3             7       932
-Partition core_clk  1,000            637             4             1       637
+Partition rx_clk    4,500            6,519           3             7       932
+Partition core_clk  1,000            639             4             1       639
 Top core_clk        4,500            5,559           2             6       927
 ==================  ===============  ==============  ============  ======  ==============
 
-Seven chains are the fewest that hold the partition's 6,520 ``rx_clk``
+Seven chains are the fewest that hold the partition's 6,519 ``rx_clk``
 flops within the limit, and six the fewest for the top's 5,559. Each
 partition therefore has 8 chains, seven on ``rx_clk`` and one on
 ``core_clk``, and the top has 6 of its own. The top's scan ports are
