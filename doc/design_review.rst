@@ -25,7 +25,7 @@ Gimli-FXT specification, and the test or run that covers it. The bench runs
 named are runs of the top-level testbench. All twelve bench runs (workload,
 resets, clock_stop, overhead, worst_schedule, add_remove, commits, config,
 phase, markers, packing and first_transfer) pass on the RTL and on the
-netlists of both levels in the sign-off of release 1.1 (run r25).
+netlists of both levels in the sign-off of release 1.1.1 (run r27).
 
 +-----+------------------------------------+----------+----------------------------------------+----------------------------------------+
 | ID  | Failing case                       | Severity | Fix                                    | Covered by                             |

@@ -30,20 +30,22 @@ The block synchronizes each reset in every clock region itself, so the chip
 needs no synchronizer of its own. The minimum pulse width and the timing of
 each reset at the ports are given in the Gimli-FXT interface specification,
 section 10. A member's reset can be asserted and released with its clock
-stopped, and it takes effect when the clock returns.
+stopped. The member's buffer stops delivering words at once, and the rest of
+its reset takes effect when the clock returns.
 
 
-The block's insertion delays, from its clock pins to its registers, are
-given in the next table (run "Both levels rebuilt on consistent budgets").
-The chip's tree balances its own registers against these figures, since the
-block's port budgets count from them.
+The block's insertion delays, from its clock pins to its registers and
+macros, are given in the next table (run "Read-side repair built", r27,
+release 1.1.1). The chip's tree balances its own registers against these
+figures, since the block's port budgets count from the mean arrival, which
+is 483.5 ps at SS and 289.3 ps at FF for the top's ``core_clk`` registers.
 
-==============  ==============  ==============
-Clock           SS              FF
-==============  ==============  ==============
-``core_clk``    461 to 510 ps   268 to 322 ps
-``rx_clk<k>``   253 to 300 ps   151 to 186 ps
-==============  ==============  ==============
+==============  ================  ================
+Clock           SS                FF
+==============  ================  ================
+``core_clk``    462 to 517 ps     269 to 322 ps
+``rx_clk<k>``   254 to 306 ps     151 to 190 ps
+==============  ================  ================
 
 
 2  Port timing budgets
@@ -92,17 +94,17 @@ The block's supply pins are its M7 straps. The chip feeds them where its M8
 straps, at a 20 um pitch, cross the block's M7 straps, so the block needs no
 M8 inside its outline. The static IR-drop share of the block is 3% per rail,
 of which the top takes 2% and each partition 1%. The sign-off run of
-release 1.1 (runs r25 and r26) measures 0.55% (VSS) and 0.62% (VDD) in the partition
-and 1.42% on both rails in the top, so the block's sums are 1.97% on VSS and
-2.04% on VDD against 3%. The specification takes 1.2 mW for each of the 36
+release 1.1.1 (run r27) measures 0.84% (VSS) and 0.95% (VDD) in the
+partition and 1.42% on both rails in the top, so the block's sums are 2.26%
+on VSS and 2.37% on VDD against 3%. The specification takes 1.2 mW for each of the 36
 ``fakeregfile_64x64`` and 0.8 mW for each of the two ``fakeram7_256x32`` in
 the drop analysis. Sign-off adds these figures to each macro's own power from
-the kit's typical Liberty (4.94 mW for a register file and 2.82 mW for a
-schedule RAM in the workload), so its drop analysis draws 6.14 mW and
+the kit's typical Liberty (4.95 mW for a register file and 2.82 mW for a
+schedule RAM in the workload), so its drop analysis draws 6.15 mW and
 3.62 mW for each, more than the specification takes.
 
 The workload power of each level is given by group in the next table, from
-sign-off's instance power report of run r26 (``scripts/power_groups.py``).
+sign-off's instance power report of run r27 (``scripts/power_groups.py``).
 Each partition copy counts at the partition's own total. The first column
 counts the macros as sign-off does, the second at the specification's
 figures alone. Both are estimates, because the kit's macro views are
@@ -112,19 +114,19 @@ corner.
 ============  ==============  ========  ================  ======================
 Level         Group           Cells     Sign-off (mW)     Specification (mW)
 ============  ==============  ========  ================  ======================
-fxt_member    macros          9         55.29             10.80
-fxt_member    registers       7,163     8.66              8.66
-fxt_member    clock network   767       5.09              5.09
-fxt_member    logic           21,266    3.40              3.40
-fxt_member    hold buffers    3,526     0.36              0.36
-fxt_member    total           32,731    72.81             28.32
-gimli_fxt     partitions      4         291.23            113.26
+fxt_member    macros          9         55.36             10.80
+fxt_member    registers       7,165     8.64              8.64
+fxt_member    clock network   780       5.21              5.21
+fxt_member    logic           21,099    3.18              3.18
+fxt_member    hold buffers    3,579     0.37              0.37
+fxt_member    total           32,632    72.77             28.21
+gimli_fxt     partitions      4         291.08            112.83
 gimli_fxt     macros          2         7.24              1.60
-gimli_fxt     registers       5,561     5.13              5.13
-gimli_fxt     clock network   1,316     6.29              6.29
-gimli_fxt     logic           20,991    6.33              6.33
-gimli_fxt     hold buffers    824       0.04              0.04
-gimli_fxt     total           28,698    316.27            132.66
+gimli_fxt     registers       5,561     5.12              5.12
+gimli_fxt     clock network   1,318     6.36              6.36
+gimli_fxt     logic           21,149    6.44              6.44
+gimli_fxt     hold buffers    683       0.04              0.04
+gimli_fxt     total           28,717    316.29            132.39
 ============  ==============  ========  ================  ======================
 
 The register files take 178 mW of the block's 316.3 mW by their Liberty

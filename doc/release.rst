@@ -3,15 +3,15 @@ Gimli-FXT release notes
 ==============================
 
 Gimli-FXT is delivered as the hard block ``gimli_fxt`` with four placed
-copies of the member partition ``fxt_member``. Release 1.1 recovers area from
-release 1.0.1 and keeps every target of 1.0: the partition is built with two
-overhead trackers, its scan chains are stitched again in clock-tree order
-after the tree, scan links are hold-repaired to a margin of their own, and
-both outlines are derived again from the new synthesis. It was built by one
-``make signoff`` from a clean checkout, both levels pass sign-off with the
-release bars, and every check of the project's own passes. Every figure
-here comes from run r26 ("Release 1.1 built again with its two fixes")
-unless another run is named.
+copies of the member partition ``fxt_member``. Release 1.1.1 repairs the
+elastic buffer's read side of release 1.1 and keeps its targets. It was
+built by ``make signoff`` in a build folder that started empty, and both
+levels pass sign-off with the release bars. The layout check, the scan
+shift, the four-state simulation and flat timing pass. The clock table
+finds the top's ``core_clk`` registers outside their window at SS, so the
+release is not signed off by the project's own checks (section 5). Every
+figure here comes from run r27 ("Read-side repair built") unless another
+run is named.
 
 
 1  Releases
@@ -29,18 +29,23 @@ Release  Commit      Built by                     Content
 1.1      f6575d1     one clean ``make signoff``   Two trackers, scan chains in tree order, scan-link
                                                   hold margins, smaller outlines, SLVT member-input
                                                   buffers, clock windows by reference (run r26)
+1.1.1    219c414     ``make signoff``, started    Read-side repair, capture-flop and clock-leaf
+                     twice in one build folder    rounds in the ECO, bench cases and mutant checks;
+                                                  clock table outside at SS (run r27)
 =======  ==========  ===========================  ==================================================
 
-Release 1.1's notes, run records and README figures were committed after
-f6575d1 and change only ``doc/``, ``runs/``, the README and the open items
-of ``signoff/pending``, so the design, flow, scripts and
-testbench of any later commit of 1.1 are those that run r26 built. Run r25
-built an earlier commit of 1.1 (0c1cf73), on which flat timing and the clock
-table failed. Release 1.0.1 stays buildable from its own commit.
+Run r27 was started at 098870a in an empty build folder and, after a change
+to the ECO, again at 219c414, which kept the partition's flow stages by
+content. Sign-off judged the testbench of 95dc013, which changes only the
+testbench, documents and ``signoff/pending`` against 219c414. The commits
+after 95dc013 change only ``doc/``, ``runs/``, the README and
+``signoff/pending``, so the design, flow, scripts and testbench of any later
+commit of 1.1.1 are those that run r27 judged. Earlier releases stay
+buildable from their own commits.
 
 The release holds the items in the next table. The hand-off views are built
 by ``make handoff`` from the final databases and are not committed. Those of
-release 1.1 were written from run r26's databases at commit f6575d1.
+release 1.1.1 were written from run r27's databases.
 
 =====================  ==================================================================
 Item                   Content
@@ -61,11 +66,175 @@ Hand-off views         GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per cor
 =====================  ==================================================================
 
 
-2  Changes in 1.1
-=================
+2  Changes in 1.1.1
+===================
 
-The testbench is that of release 1.0.1, locked, and the sign-off modes'
-constraints are unchanged. The changes are these:
+Release 1.1.1 repairs the elastic buffer's read side and keeps every target
+of 1.1. The changes are these:
+
+- The write side's ready flop is cleared asynchronously by the last release
+  stage of the rx reset synchronizer, so the ready level falls with
+  ``rx_rst_n<k>`` even while ``rx_clk<k>`` is stopped, and rises one cycle
+  after the write side's own reset, as before. A reset pulsed while the
+  clock was stopped used to end the read side's reset before the write side
+  had cleared its ready level and pointer, so the read side ran on the old
+  buffer (design review, D1). The flop is not on a scan chain.
+- The read side decides RUN on the fill of the current cycle, so RUN no
+  longer starts one word short of the start level (D2). It follows the
+  write pointer for two cycles after it sees the ready level high (D4), the
+  pointer jumps on any distance over 64 words, and RUN is never entered on
+  one (D5). ``sts_level`` reads 0 while the write side restarts.
+- The testbench's ``clock_stop`` run adds ten rx resets in short clock
+  stops, and its ``config`` run adds 120 RUN entries at start level 1. Both
+  fail on the RTL of 1.1. Checks added to existing runs catch five more
+  mutants, and one survivor is left (section 5).
+- The timing ECO gives a hold miss whose data cells have no slower flavour
+  left the slower flavour of its capture flop and then the faster flavour of
+  that flop's leaf clock buffer, each set back if setup suffers. It mended
+  three member inputs of the partition (record r27).
+- The interface specification, specification and integration notes state
+  the repaired read side and close eleven gaps (multiframe lock counting,
+  the CRC count out of lock, the reset pulse rule with a stopped clock, the
+  enable lead before adding a member and others).
+
+
+3  Sign-off
+===========
+
+The verdicts of the installed ``signoff`` command with the release bars,
+from ``make signoff SIGNOFF_FLAGS=--release`` (run r27), are given in the
+next table.
+
+==============  ==================================================================
+Level           Verdict with the release bars, run r27
+==============  ==================================================================
+``fxt_member``  ``SIGNOFF PASS``, 29 checks passed; not applicable: frozen, antenna,
+                rebuilt, levels, faults
+``gimli_fxt``   ``SIGNOFF PASS``, 30 checks passed; not applicable: frozen, antenna,
+                rebuilt, faults
+==============  ==================================================================
+
+On the same databases the layout check of both levels, the scan shift
+through all 38 chains, the four-state simulation and flat timing pass, and
+every build file that sign-off read was found unchanged at the end. The
+clock table fails in one region (section 5), so ``make signoff`` ended with
+exit status 2. Its last start took 2 h 4 min on eight threads. The final
+databases are ``fxt_member/base/6_final.odb`` (SHA-256 46478a00…) and
+``gimli_fxt/eco/6_final.odb`` (b2ccfc59…). Record r27 gives the run, and
+``runs/r27_worst_paths.txt`` its six worst paths.
+
+
+4  Main figures
+===============
+
+The main figures of the release are given in the next table beside those of
+release 1.1. Paths that touch the register files or the schedule RAMs rest
+on the kit's typical-only views, and the power on the macros' Liberty, so
+those figures are estimates.
+
+========================================  ===========================  ===========================  ===========
+Figure                                    1.1.1 (r27)                  1.1 (r26)                    Limit
+========================================  ===========================  ===========================  ===========
+Synthesized cells, partition              27,016                       27,038                       none
+Cell area, partition / top                4,984.2 / 4,345.0 um2        4,990.3 / 4,340.6 um2        none
+Die, partition / block (um2)              13,617 / 86,668              13,617 / 86,668              13,809 / 90,770
+Hold buffers, partition / top             3,579 / 683                  3,526 / 824                  none
+Setup, partition / top / flat (SS)        +3.8 / +5.6 / +1.56 ps       +0.05 / +0.1 / +0.11 ps      met
+Setup, flat, member inputs (SS)           +5.06 ps                     +1.27 ps                     met
+Hold, partition / top / flat (FF)         +0.56 / +8.9 / +4.8 ps       +1.3 / +6.1 / +4.3 ps        met
+``core_clk`` insertion, skew (SS)         516.7 ps, 54.5 ps            507.3 ps, 70.6 ps            600, 100 ps
+``rx_clk`` insertion, skew (SS)           305.6 ps, 50.7 ps            302.0 ps, 50.7 ps            350, 80 ps
+Regional gate clock pins (SS / FF)        6.0 / 6.2 ps                 2.1 / 2.0 ps                 30 ps
+Trunk plan windows                        top registers outside at SS  pass (not independent)       inside
+Clock slew, partition / top (TT)          58.6 / 45.0 ps               31.3 / 39.6 ps               60 ps
+Static IR drop, partition / top (VDD)     0.95% / 1.42%                0.62% / 1.42%                1% / 2%
+SLVT share, partition / top               5.5% / 10.8%                 5.6% / 10.7%                 32%
+Mutants caught, partition / top           30+19 / 30+20 of 30+20       29+18 / 28+19 of 30+20       26+14
+Line throughput, pull latency             12.698 Gblocks/s, 8 cycles   12.698 Gblocks/s, 8 cycles   12.5, 11
+Workload power, block                     316.3 mW (132.4 mW with the  316.3 mW (132.7 mW)          none
+                                          specification's macros)
+========================================  ===========================  ===========================  ===========
+
+The workload power by group is given in the next table (mW, from sign-off's
+instance power report, ``scripts/power_groups.py``). Macros are counted as
+sign-off counts them, with the specification's figure added to the kit's
+Liberty power, and, after the slash, at the specification's figure alone
+(1.2 mW a register file, 0.8 mW a schedule RAM). Both are estimates: the
+macro views are typical-only models, and the workload is one testbench run
+at the typical corner. The integration notes, section 3, give the cell
+counts.
+
+==============  ===============  ==========  =====  =====  ============  ===============
+Level           Macros           Registers   Clock  Logic  Hold buffers  Total
+==============  ===============  ==========  =====  =====  ============  ===============
+``fxt_member``  55.36 / 10.80    8.64        5.21   3.18   0.37          72.77 / 28.21
+``gimli_fxt``   7.24 / 1.60      5.12        6.36   6.44   0.04          316.29 / 132.39
+==============  ===============  ==========  =====  =====  ============  ===============
+
+The top's total holds its four partitions at 291.08 mW (112.83 mW with the
+specification's macros).
+
+
+5  Open items and weaknesses
+============================
+
+Two rows stand in ``signoff/pending``, each with its cause:
+
+- The clock table. Run r27 is the first routed build judged against a trunk
+  plan fixed before its clock tree, and its top ``core_clk`` registers stand
+  at 462.1 to 516.5 ps at SS against 405 to 505 ps. Every other region, the
+  top's registers at FF and every limit of the specification are met. The
+  alignment brings every register group to the latest group's mean arrival
+  in the tree step, which here was a clock gate of the top with 144
+  registers along the strip at 532.8 ps, against 480 to 519 ps in earlier
+  builds, so the top's registers came out about 18 ps later than in 1.1.
+  The window is not widened, and the tree is to be mended.
+- Mutant 98 of the partition, in the lane-pair logic. By the reasoning of
+  record r27 no input reaches it, but sign-off's proof did not finish. The
+  mutant checks meet their bars.
+
+The clock table of release 1.1 was not an independent test of the trunk
+plan, since its windows were last drawn with run r25's arrivals in view and
+run r26's arrivals equal r25's.
+
+The following were found by the runs or by reasoning and are left as they
+are.
+
+- The partition's hold (+0.56 ps), clock slew (58.6 ps against 60 ps) and
+  static drop (0.95% against 1%) are close to their limits.
+- The ECO's capture-flop and clock-leaf rounds were meant for misses below
+  zero, but they also act at the top against its 15 ps hold target. There
+  they swapped 229 flops to slower flavours and 23 clock buffers to SLVT,
+  which raised the top's hold from the ECO's +1.8 ps at entry to +8.9 ps.
+- The testbench models no crossing delay, so the read side's two-cycle
+  follow after ready rises (design review, D4) rests on a simulation of the
+  buffer alone. No bench run closes a member's gate around an rx reset (D3).
+- The summed static drop is 2.26% (VSS) and 2.37% (VDD) of 3%.
+- The partition's flow ends its global-route hold repair short on member
+  inputs, because that repair keeps a 25 ps setup margin. The ECO brings
+  them to +0.56 ps at sign-off.
+- About 1% of scan links may lose more hold slack from global routing to
+  routing than their margin (record r22). The routed ECO holds them to
+  2.1 ps, and sign-off's shift hold at SS and FF passes on both levels.
+- The top's own sign-off reads the partitions by their abstracts, so it
+  counts the latest member input from the pin. Flat timing, which reads
+  both netlists, checks the member inputs against the registers' mean.
+- Sign-off adds the specification's macro power (1.2 mW for a register file,
+  0.8 mW for a schedule RAM) to each macro's Liberty power, so its drop
+  analysis draws more current than the specification takes, and its power
+  figure counts each register file at 6.15 mW.
+- No bench run places a commit or a reset in the cycle in which a shared
+  tracker holds a block (design review, finding B6).
+
+
+6  Release 1.1
+==============
+
+Release 1.1 (commit f6575d1, run r26) recovered area from release 1.0.1 and
+was built by one clean ``make signoff``, with ``SIGNOFF PASS`` on both
+levels under the release bars and every own check passing, the clock table
+included. Its testbench was that of release 1.0.1, and its changes against
+1.0.1 were these:
 
 - ``TRACKERS`` is 2, so each overhead tracker serves two lane pairs. The
   data delay stays at the pairs' two-cycle decision latency, the CRC takes
@@ -110,144 +279,7 @@ constraints are unchanged. The changes are these:
   specification (Gimli-FXT design review).
 
 
-3  Sign-off
-===========
-
-The verdicts of the installed ``signoff`` command with the release bars,
-from ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of the
-release commit, are given in the next table.
-
-==============  ==================================================================
-Level           Verdict with the release bars, run r26
-==============  ==================================================================
-``fxt_member``  ``SIGNOFF PASS``, 29 checks passed; not applicable: frozen, antenna,
-                rebuilt, levels, faults
-``gimli_fxt``   ``SIGNOFF PASS``, 30 checks passed; not applicable: frozen, antenna,
-                rebuilt, faults
-==============  ==================================================================
-
-On the same databases the layout check of both levels, the scan shift
-through all 38 chains, the four-state simulation, flat timing and the clock
-table pass. ``make signoff`` ran each flow stage of each level once, ended
-by finding every build file that sign-off read unchanged, and took 2 h 43
-min on eight threads, with exit status 0. The final databases are
-``fxt_member/base/6_final.odb`` (SHA-256 eaba24f5…) and
-``gimli_fxt/eco/6_final.odb`` (66419880…). Record r26 gives the run, and
-``runs/r26_worst_paths.txt`` its six worst paths.
-
-
-4  Main figures
-===============
-
-The main figures of the release are given in the next table beside those of
-release 1.0.1. Paths that touch the register files or the schedule RAMs rest
-on the kit's typical-only views, and the power on the macros' Liberty, so
-those figures are estimates.
-
-========================================  ===========================  ===========================  ===========
-Figure                                    1.1 (r26)                    1.0.1 (r21)                  Limit
-========================================  ===========================  ===========================  ===========
-Synthesized cells, partition              27,038                       27,703                       none
-Cell area, partition / top                4,990.3 / 4,340.6 um2        5,416.1 / 4,660.8 um2        none
-Die, partition                            13,617 um2                   13,809 um2                   13,809
-Die, block                                86,668 um2                   87,736 um2                   90,770
-Utilization, partition, final             54.3%                        56.7%                        none
-Hold buffers on scan links, part. / top   38 / 46                      4,321 / 3,688                2,160 / 1,844
-Hold buffers, partition / top             3,526 / 824                  6,982 / 3,947                none
-Setup, partition / top / flat             +0.05 / +0.1 / +0.11 ps      +16.6 / +9.8 / +6.7 ps (SS)  met
-Setup, flat, member inputs (SS)           +1.27 ps                     not recorded                 met
-Hold, partition / top / flat              +1.3 / +6.1 / +4.3 ps (FF)   +1.5 / +3.3 / +4.6 ps (FF)   met
-``core_clk`` insertion, skew (SS)         507.3 ps, 70.6 ps            510.3 ps, 49.6 ps            600, 100 ps
-``rx_clk`` insertion, skew (SS)           302.0 ps, 50.7 ps            300.0 ps, 46.6 ps            350, 80 ps
-Regional gate clock pins (SS / FF)        2.1 / 2.0 ps                 3.1 / 2.6 ps                 30 ps
-Static IR drop, partition / top (VSS)     0.55% / 1.42%                0.82% / 1.43%                1% / 2%
-SLVT share, partition / top               5.6% / 10.7%                 not recorded                 32%
-Line throughput, pull latency             12.698 Gblocks/s, 8 cycles   12.698 Gblocks/s, 8 cycles   12.5, 11
-Workload power, block                     316.3 mW (132.7 mW with the  318.3 mW (134.4 mW)          none
-                                          specification's macros)
-========================================  ===========================  ===========================  ===========
-
-The workload power by group is given in the next table (mW, from sign-off's
-instance power report, ``scripts/power_groups.py``). Macros are counted as
-sign-off counts them, with the specification's figure added to the kit's
-Liberty power, and, after the slash, at the specification's figure alone
-(1.2 mW a register file, 0.8 mW a schedule RAM). Both are estimates: the
-macro views are typical-only models, and the workload is one testbench run
-at the typical corner. The integration notes, section 3, give the cell
-counts.
-
-==============  ===============  ==========  =====  =====  ============  ===============
-Level           Macros           Registers   Clock  Logic  Hold buffers  Total
-==============  ===============  ==========  =====  =====  ============  ===============
-``fxt_member``  55.29 / 10.80    8.66        5.09   3.40   0.36          72.81 / 28.32
-``gimli_fxt``   7.24 / 1.60      5.13        6.29   6.33   0.04          316.27 / 132.66
-==============  ===============  ==========  =====  =====  ============  ===============
-
-The top's total holds its four partitions at 291.23 mW (113.26 mW with the
-specification's macros).
-
-
-5  Open items and weaknesses
-============================
-
-Four rows stand in ``signoff/pending``, each with its cause. They are
-mutant survivors in the lane-pair logic under a shared tracker (draws 23, 98
-and 101 in the partition, 106 in the top). The mutant checks meet their
-bars, and the testbench is locked in this release, so they get no new test
-(record r23).
-
-The clock table of release 1.1 is not an independent test of the trunk
-plan. The plan's windows were last drawn with the arrivals of run r25 in
-view, and run r26's arrivals equal r25's. The windows of the partitions and
-of the regional gates are set from the build's own mean arrival, so they
-cannot detect a shift of the whole tree, which only the absolute limits of
-600, 100 and 30 ps on ``core_clk`` and 350 and 80 ps on ``rx_clk`` bound.
-Those limits and the enable slacks are measured and met.
-
-Run r25 failed two own checks, both of which pass in run r26 after these
-fixes:
-
-- Flat timing missed ``rx_clk`` setup by 3.76 ps at SS on 8 member inputs.
-  The top counts their 500 ps from the register nearest its mean arrival,
-  which stands up to 23 ps after the partition's own mean, so the top's
-  buffer and wire overran the 40 ps that the partition leaves them. The
-  top's port buffers on the member inputs are now SLVT (+1.27 ps). A
-  partition budget of 555 ps was tried first and stopped at global route,
-  where it left member-input hold at -16.2 ps (record r26).
-- The clock table found 5 regions outside windows that were taken from the
-  development build, whose partition latency was 236 ps against 184 ps.
-  The windows of the partitions and gates now count from the top's routed
-  mean and the measured latency.
-
-The following were found by the runs or by reasoning and are left as they
-are.
-
-- Setup margins are thin: +0.05 ps in the partition's sign-off, +0.1 ps in
-  the top's and +1.27 ps on the member inputs in flat timing, against
-  +16.6, +9.8 and +6.7 ps in 1.0.1.
-- The top's static drop is 1.42% (VSS and VDD), with its worst point at the
-  centre of ``u_member3``, where the analysis draws the partition's current.
-  The summed drop is 1.97% (VSS) and 2.04% (VDD) of 3%. The notes of run
-  r25 gave release 1.0.1's top drop as 0.75%, a figure of run r18; r21's
-  own sign-off report reads 1.43%.
-- The partition's flow ends its global-route hold repair 10.6 ps short on
-  member inputs, because that repair keeps a 25 ps setup margin. Routing
-  and the ECO bring them to +1.3 ps at sign-off.
-- About 1% of scan links may lose more hold slack from global routing to
-  routing than their margin (record r22). The routed ECO holds them to
-  2.1 ps, and sign-off's shift hold at SS and FF passes on both levels.
-- The top's own sign-off reads the partitions by their abstracts, so it
-  counts the latest member input from the pin. Flat timing, which reads
-  both netlists, is the check that finds the member-input miss above.
-- Sign-off adds the specification's macro power (1.2 mW for a register file,
-  0.8 mW for a schedule RAM) to each macro's Liberty power, so its drop
-  analysis draws more current than the specification takes, and its power
-  figure counts each register file at 6.14 mW.
-- No bench run places a commit or a reset in the cycle in which a shared
-  tracker holds a block (design review, finding B6).
-
-
-6  Release 1.0.1
+7  Release 1.0.1
 ================
 
 Release 1.0.1 (commit 79d537a, run r21) was release 1.0's design built again
@@ -283,7 +315,7 @@ changes against 1.0 were these:
   1.1's plan, and names the runs that covered R9 to R11 and S4.
 
 
-7  Release 1.0
+8  Release 1.0
 ==============
 
 Release 1.0 (commit f6c0e09, run r18) was the first signed-off release,

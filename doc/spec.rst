@@ -423,7 +423,8 @@ it for each region at both corners.
 
 The latest group sets the target of the alignment. In every build so far that
 was a clock gate of the top whose 144 registers are spread along the strip,
-at 480 to 519 ps at SS in the tree step, depending on the placement. The
+at 480 to 533 ps at SS in the tree step, depending on the placement (532.8 ps
+in run r27, section 5.6). The
 partitions are delayed ahead of their regional gates, so that each
 partition's registers meet the top's. Only the top's registers therefore
 have a window counted from the port. A partition's registers are planned
@@ -431,7 +432,7 @@ against the top's mean arrival as routed, and the regional gates against
 the point where a partition's tree must start, which is the top's mean less
 the partition's own latency. The flow measures that latency on the routed
 partition, with a 45 ps edge at its pin, before the top's tree is built
-(184 ps at SS and 114 ps at FF in run r25, 236 ps and 147 ps in run r24). A
+(194 ps at SS and 121 ps at FF in run r27, 184 ps and 114 ps in run r25). A
 regional gate and its pin wire add about 47 ps at SS and 19 ps at FF. At FF
 the cells take about 0.55 to 0.65 of their SS delay.
 
@@ -513,27 +514,32 @@ at both corners with the offset that each corner delivers.
 5.6  Routed clock table
 -----------------------
 
-The routed top of run "Both levels rebuilt on consistent budgets" (r18) gives
-the arrivals in the next table, as the mean of early and late arrival at each
-sink from the clock pin, read by the project's clock table on the sign-off
-extraction. The plan's windows are those of section 5.2.
+The routed block of run "Read-side repair built" (r27) gives the arrivals in
+the next table, as the mean of early and late arrival at each sink from the
+clock pin, read by the project's clock table on the sign-off extraction. The
+plan's windows are those of section 5.2, with the top's routed mean of
+483.5 ps (SS) and 289.3 ps (FF) and the measured partition latency of
+194.2 ps and 120.5 ps as references. The trunk plan was committed before
+this build's clock tree.
 
 ==============================  ===============  ===============  ==================
 Region                          SS (ps)          FF (ps)          Against the plan
 ==============================  ===============  ===============  ==================
-Regional gate pins              206.9-210.1      127.9-130.5      inside, spread
-                                                                  3.1 ps at SS
-Partition core registers        465.7-495.6      277.5-317.1      inside
-Top core registers              460.7-510.3      267.8-322.1      inside
-Partition recovered clock       252.9-300.0      150.6-185.9      inside
+Regional gate pins              252.1-258.1      154.1-160.3      inside
+Partition core registers        478.5-516.7      284.1-322.1      inside
+Top core registers              462.1-516.5      268.7-318.3      outside at SS,
+                                                                  inside at FF
+Partition recovered clock       254.1-305.6      150.5-190.3      inside
 ==============================  ===============  ===============  ==================
 
-``core_clk`` insertion is 510.3 ps at SS and 322.1 ps at FF, and its skew
-across top and partitions 49.6 ps at SS and 54.3 ps at FF. The regional gates'
-clock pins stand within 3.1 ps of each other at SS and 2.6 ps at FF. Every
-gate enable meets setup (at least +334.6 ps at SS) and hold (at least
-+178.4 ps at FF). The enable offset, from the gates' window to the registers'
-window, is about 270 ps at SS and 160 ps at FF in this run.
+The top's core registers end 11.5 ps past their window at SS, because the
+alignment's target, the latest group of the tree step, came out at 532.8 ps
+in this build. ``core_clk`` insertion is 516.7 ps at SS and 322.1 ps at FF,
+and its skew across top and partitions 54.5 ps at SS and 53.4 ps at FF. The
+regional gates' clock pins stand within 6.0 ps of each other at SS and 6.2
+ps at FF. Every gate enable meets setup (at least +416.6 ps at SS) and hold
+(at least +176.7 ps at FF). The enable offset, from the gates' window to the
+registers' window, is about 230 ps at SS and 135 ps at FF in this run.
 
 5.7  Timing at first placement
 ------------------------------

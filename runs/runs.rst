@@ -26,6 +26,8 @@ r25  fxt_member  sign-off   +0.05 SS               0         +1.3 FF    0       
 r25  gimli_fxt   sign-off   +0.1 SS                0         +6.1 FF    0         0    4,341 + 55,170
 r26  fxt_member  sign-off   +0.05 SS               0         +1.3 FF    0         0    4,990 + 2,107
 r26  gimli_fxt   sign-off   +0.1 SS                0         +6.1 FF    0         0    4,341 + 55,170
+r27  fxt_member  sign-off   +3.8 SS                0         +0.56 FF   0         0    4,984 + 2,107
+r27  gimli_fxt   sign-off   +5.6 SS                0         +8.9 FF    0         0    4,345 + 55,170
 ===  ==========  =========  =====================  ========  =========  ========  ===  ==========================
 
 The testbench and sign-off runs that decided something are recorded too:
@@ -64,5 +66,11 @@ top's mean and the measured latency: both levels pass sign-off, and flat
 timing and the clock table pass (record r26). A first start of r26, with a
 555 ps member-input budget in the partition, was stopped in the partition's
 detailed routing and has no row.
+The r27 rows give release 1.1.1, the read-side repair, built from a clean
+checkout: both levels pass sign-off, and the clock table finds the top's
+registers outside their window at SS (record r27). Three earlier starts of
+r27 were stopped, two in the partition's first stages and one in the top's
+tree step after the partition's ECO had left hold at -2.5 ps, and have no
+row.
 Records r22 (scan-link slack from the tree step to routing) and r23 (trackers
 at two, testbench runs only) built no layout, so neither has a row.

@@ -12,104 +12,115 @@ elastic buffer.
 
 ![Routed top level, coloured by unit](runs/gimli_fxt_routed.png)
 
-The picture shows the routed top level of release 1.1 after its ECO (run
-r26), with the four partitions as blocks on the west, the two schedule RAMs
+The picture shows the routed top level of release 1.1.1 after its ECO (run
+r27), with the four partitions as blocks on the west, the two schedule RAMs
 at mid-east, the `core_clk` trunk buffers and clock gates as markers and the
 top's own cells coloured by unit, as named in the key below it. Routing is
 not drawn.
 
 ## Status
 
-This is release 1.1 (`doc/release.rst`), which recovers area from release
-1.0.1. The partition is built with two overhead trackers, its scan chains
-are stitched again in clock-tree order after the tree, scan links are
-hold-repaired to a margin of their own, and both outlines are derived again
-from the new synthesis. One `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit f6575d1 built both levels from synthesis, each with
-its timing ECO (run r26), and ended with exit status 0. The installed
-`signoff` command gives `SIGNOFF PASS` with the release bars on both levels
-(29 checks passed in the partition, 30 in the top), and every check of the
-project's own passes: the layout check of both levels, the scan shift
-through all 38 chains, the four-state simulation, flat timing and the clock
-table. The figures below come from run r26, and only documents, run records
-and `signoff/pending` were committed after f6575d1. The measured areas are
-given in the next table, beside release 1.0.1 (run r21).
+This is release 1.1.1 (`doc/release.rst`), which repairs the elastic
+buffer's read side of release 1.1. The write side's ready level now falls
+with the rx reset pin even while the recovered clock is stopped, the read
+side follows the write pointer until two cycles after ready rises, and RUN
+is decided on the fill of the current cycle. `make signoff
+SIGNOFF_FLAGS=--release` built both levels from synthesis in a build folder
+that started empty, each with its timing ECO (run r27). It was started at
+098870a and, after a change to the ECO, again at 219c414, which kept the
+partition's flow stages by content. The installed `signoff`
+command gives `SIGNOFF PASS` with the release bars on both levels (29
+checks passed in the partition, 30 in the top). The layout check of both
+levels, the scan shift through all 38 chains, the four-state simulation
+and flat timing pass.
+
+The clock table fails in one region, so the release is not signed off by
+the project's own checks. Run r27 is the first routed build judged against
+a trunk plan fixed before its clock tree, and its top `core_clk` registers
+stand at 462.1 to 516.5 ps at SS against the plan's 405 to 505 ps. Every
+other region, both corners' other windows and every limit of the
+specification are met (section Open items).
+
+Sign-off judged the testbench of 95dc013, which changes only the
+testbench, documents and `signoff/pending` against 219c414. The figures
+below come from run r27. Later commits hold documents, run records and
+`signoff/pending` only. The measured areas are given in the next table,
+beside release 1.1 (run r26).
 
 | Level | Cell area | Die area | Final utilization |
 |---|---|---|---|
-| `fxt_member` | 4,990.3 um2 (r21: 5,416.1), with 9 register files of 2,106.7 um2 | 13,617 um2, 176.958 x 76.950 um (r21: 13,809) | 54.3% (r21: 56.7%) |
-| `gimli_fxt` | 4,340.6 um2 without the partitions (r21: 4,660.8) | 86,668 um2, 248.832 x 348.300 um (r21: 87,736) | 69.7% with partitions and RAMs (r21: 70.1%) |
-
-The hold buffers on scan links fell from 4,321 to 38 in the partition and
-from 3,688 to 46 in the top, and all hold buffers from 6,982 to 3,526 and
-from 3,947 to 824 (records r20 and r25, and the power groups of run r26).
+| `fxt_member` | 4,984.2 um2 (r26: 4,990.3), with 9 register files of 2,106.7 um2 | 13,617 um2, 176.958 x 76.950 um (r26: the same) | 54.2% (r26: 54.3%) |
+| `gimli_fxt` | 4,345.0 um2 without the partitions (r26: 4,340.6) | 86,668 um2, 248.832 x 348.300 um (r26: the same) | 69.7% with partitions and RAMs (r26: 69.7%) |
 
 ## Targets and results
 
 The next table sets the specification's targets against the measured
-figures of run r26. Bench figures are from the sign-off bench check.
+figures of run r27. Bench figures are from the sign-off bench check.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Line throughput | at least 12.5 Gblocks/s | 12.698 Gblocks/s |
 | Pull-to-data latency | at most 11 cycles | 8 cycles |
-| Setup, partition (sign-off) | met at SS and FF, both modes | +0.05 ps at SS |
-| Hold, partition (sign-off) | met at SS and FF, both modes | +1.3 ps at FF |
-| Setup, top (sign-off) | met | +0.1 ps at SS |
-| Hold, top (sign-off) | met | +6.1 ps at FF |
-| Setup, flat hierarchy | met | `core_clk` +0.1 ps, `rx_clk` +1.27 ps at SS |
-| Hold, flat hierarchy | met at FF | +4.3 ps |
-| Data slew | at most 320 ps | 306.2 ps partition, 304.7 ps top |
-| `core_clk` insertion, every flop and macro | at most 600 ps | 507.3 ps at SS, 310.2 ps at FF |
-| `core_clk` skew, top and partitions | at most 100 ps | 70.6 ps at SS, 59.3 ps at FF |
-| Regional gate clock pins | within 30 ps | 2.1 ps at SS, 2.0 ps at FF |
-| Gate enables | met at SS and FF, no exception | setup +453.4 ps at SS, hold +164.5 ps at FF worst |
-| `rx_clk` insertion and skew | 350 ps, 80 ps | 302.0 ps, 50.7 ps at SS |
-| Clock slew | at most 60 ps at TT | 31.3 ps partition, 39.6 ps top |
-| Static IR drop | 1% partition, 2% top, 3% per rail in all | 0.55% / 0.62% partition, 1.42% / 1.42% top (VSS / VDD), sums 1.97% / 2.04% |
+| Setup, partition (sign-off) | met at SS and FF, both modes | +3.8 ps at SS |
+| Hold, partition (sign-off) | met at SS and FF, both modes | +0.56 ps at FF |
+| Setup, top (sign-off) | met | +5.6 ps at SS |
+| Hold, top (sign-off) | met | +8.9 ps at FF |
+| Setup, flat hierarchy | met | `core_clk` +1.56 ps, `rx_clk` +5.06 ps at SS |
+| Hold, flat hierarchy | met at FF | +4.8 ps |
+| `core_clk` insertion, every flop and macro | at most 600 ps | 516.7 ps at SS, 322.1 ps at FF |
+| `core_clk` skew, top and partitions | at most 100 ps | 54.5 ps at SS, 53.4 ps at FF |
+| Regional gate clock pins | within 30 ps | 6.0 ps at SS, 6.2 ps at FF |
+| Gate enables | met at SS and FF, no exception | setup +416.6 ps at SS, hold +176.7 ps at FF worst |
+| `rx_clk` insertion and skew | 350 ps, 80 ps | 305.6 ps, 50.7 ps at SS |
+| Trunk plan windows | each region inside at SS and FF | top registers outside at SS (516.5 ps against 505 ps), all others inside |
+| Clock slew | at most 60 ps at TT | 58.6 ps partition, 45.0 ps top |
+| Static IR drop | 1% partition, 2% top, 3% per rail in all | 0.84% / 0.95% partition, 1.42% / 1.42% top (VSS / VDD), sums 2.26% / 2.37% |
 | DRC, LVS | clean | both levels clean |
-| Partition utilization | 54% | 54.1% projected, 54.3% final |
+| Partition utilization | 54% | 54.1% projected, 54.2% final |
 | Channels | at most 12 um | 9.83 to 10.03 um |
-| SLVT share | at most 32% of instances | 5.6% partition, 10.7% top |
+| SLVT share | at most 32% of instances | 5.5% partition, 10.8% top |
 | Scan chains | at most 1,000 flops, one domain | 8 a partition, 6 in the top, all 38 shift on the routed netlists |
 | Coverage | at least 90% of lines and branches | 99.1% / 98.8% partition, 99.2% / 98.6% top |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 / 18 partition, 28 / 19 top |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 / 19 partition, 30 / 20 top |
 
 The overhead trackers are built with `TRACKERS` = 2, the value nearest the
-planned 25,000 partition cells: synthesis gives 27,047 cells at 2 against
-27,712 at 4 (records r12 and r23). Each tracker serves two lane pairs, the
+planned 25,000 partition cells: synthesis gives 27,016 cells at 2 (run r27)
+against 27,712 at 4 (record r12). Each tracker serves two lane pairs, the
 data delay stays at the pairs' two-cycle decision latency, and an assertion
 checks in every simulation that the block the CRC takes as a marker is one.
 
 ## Open items
 
-Four rows stand in `signoff/pending`. They are mutant survivors in the
-lane-pair logic under a shared tracker, which the mutant draw of release 1.0
-did not reach. The testbench is locked in this release, so they get no new
-test (record r23). The mutant checks meet their bars.
+Two rows stand in `signoff/pending`:
 
-The clock table of this release is not an independent test of the trunk
-plan. The plan's windows were last drawn with the arrivals of run r25 in
-view, and run r26's arrivals equal r25's. The windows of the partitions and
-of the regional gates are also set from the build's own mean arrival, so
-they cannot detect a shift of the whole tree, which only the absolute limits
-of 600, 100 and 30 ps on `core_clk` and 350 and 80 ps on `rx_clk` bound.
-Those limits and the enable slacks are measured and met.
+- The clock table (above). The alignment brings every register group to the
+  latest group's mean arrival in the tree step, which here was a clock gate
+  of the top with 144 registers along the strip at 532.8 ps, against 480 to
+  519 ps in earlier builds. The top's registers therefore came out about
+  18 ps later than in release 1.1. The window is not widened, and the tree
+  is to be mended (record r27).
+- Mutant 98 of the partition survives in the lane-pair logic. By the
+  reasoning of record r27 no input reaches it, but sign-off's proof did not
+  finish. The mutant checks meet their bars.
+
+The clock table of release 1.1 was not an independent test of the trunk
+plan, since its windows were drawn with that build's arrivals in view. The
+table of release 1.1.1 is such a test, and it found the miss above.
 
 The weaknesses below are listed in the release notes too.
 
-- Setup margins are thin: +0.05 ps in the partition's sign-off, +0.1 ps in
-  the top's and +1.27 ps on the member inputs in flat timing, against
-  +16.6, +9.8 and +6.7 ps in release 1.0.1.
-- The member inputs meet flat timing because the top's 2,116 port buffers
-  on them are SLVT. The partition's own budget counts 40 ps for the top's
-  buffer and wire, which does not cover the 23 ps by which the top's
-  reference register stands after the partition's mean (record r26).
-- About 1% of scan links may lose more hold slack from global routing to
-  routing than their margin. The routed ECO holds them to 2.1 ps, and
-  sign-off's shift hold at SS and FF passes on both levels.
+- The partition's hold (+0.56 ps), clock slew (58.6 ps against 60 ps) and
+  static drop (0.95% against 1%) are close to their limits.
+- The timing ECO's capture-flop and clock-leaf rounds, meant for misses
+  below zero, also act at the top against its 15 ps hold target. There they
+  swapped 229 flops to slower flavours and 23 clock buffers to SLVT (record
+  r27).
+- The testbench models no crossing delay, so the read side's two-cycle
+  follow after ready rises (design review, D4) rests on a simulation of the
+  buffer alone, and no bench run closes a member's gate around an rx reset
+  (D3).
 - Sign-off adds the specification's macro power to each macro's own
-  Liberty power, so its drop analysis draws 6.14 mW for each register file
+  Liberty power, so its drop analysis draws 6.15 mW for each register file
   where the specification takes 1.2 mW (integration notes, section 3).
 - No bench run places a commit or a reset in the cycle in which a shared
   tracker holds a block (design review, finding B6).
