@@ -177,6 +177,18 @@ Block workload power                  316.27 mW            316.29 mW
 final database is ``fxt_member/base/6_final.odb`` (SHA-256 46478a00…) and
 the top's ``gimli_fxt/eco/6_final.odb`` (b2ccfc59…).
 
+Records and hand-off
+====================
+
+``make handoff`` wrote 22 views with their manifest from these databases,
+and the layout pictures in ``runs/`` were drawn again from them. A second
+sign-off of each level on the same build with ``--record`` refreshed
+``runs/signoff.csv``, whose figures until then were r26's. Its record check
+is not applicable while it writes::
+
+    SIGNOFF PASS fxt_member: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gimli_fxt: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Not checked
 ===========
 
